@@ -52,6 +52,11 @@ export SCAN_CHAINS_CORE = 16
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
+
+# The tree builder picks BUFx24 for every level when left to itself, and its
+# 1,866 leaf buffers (0.44 um2 each) landed inside the flop arrays, raising
+# their local utilization from about 62% to 85-97% (run 010).
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export FLOW_SDC = $(PROJECT_DIR)/constraints/flow.sdc
