@@ -232,6 +232,9 @@ it, no load pending, the queue and the skid empty, every credit back with none i
 held. The enable is forced on during core reset so that
 the synchronous reset reaches every flop. The SRAM clock pins are taken off the macro tree and hung on
 the channel's register tree so that the SRAMs and the flops that talk to them share the gate's delay.
+The tree is built from BUFx4, BUFx6f, BUFx8 and BUFx12f, with its wires modelled on M5. BUFx24, the
+builder's own choice, is left out, since its buffers sit among the flops that they drive and took up
+to 30% of a 10 um bin there.
 
 ``reg_clk`` clocks only the register port and its reset synchronizer, with its own small tree near the
 register port.
@@ -265,15 +268,15 @@ synchronizer's first stage. ``scan_en`` selects shift and drives every clock gat
 Timing budgets
 --------------
 
-=============== ======================== ================== ========== ======
-Interface       Ports                    Budget             Clock      Modes
-=============== ======================== ================== ========== ======
-product         inputs, ``prod_ready``   445 ps             ``clk``    func
-result          outputs, ``res_ready``   555 ps             ``clk``    func
+=============== ======================== ================== =========== ======
+Interface       Ports                    Budget             Clock       Modes
+=============== ======================== ================== =========== ======
+product         inputs, ``prod_ready``   445 ps             ``clk``     func
+result          outputs, ``res_ready``   555 ps             ``clk``     func
 register        ``reg_*``                5 ns               ``reg_clk`` func
-other           resets, scan             555 ps             ``clk``    func
-every port                               5 ns               both       shift
-=============== ======================== ================== ========== ======
+other           resets, scan             555 ps             ``clk``     func
+every port                               5 ns               both        shift
+=============== ======================== ================== =========== ======
 
 Budgets count from the mean clock arrival at the block's registers. ``clk`` has a 1.111 ns period in
 func and 10 ns in shift, ``reg_clk`` 10 ns in both. Uncertainty is 35 ps for setup and 8 ps for hold.

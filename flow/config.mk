@@ -54,8 +54,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
 
 # The tree builder picks BUFx24 for every level when left to itself, and its
-# 1,866 leaf buffers (0.44 um2 each) landed inside the flop arrays, raising
-# their local utilization from about 62% to 85-97% (run 010).
+# 1,866 buffers (0.44 um2 each) landed among the flop arrays beside the SRAMs,
+# raising their local utilization from about 65% to as much as 97% (run 010).
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl

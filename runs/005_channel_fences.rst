@@ -13,8 +13,8 @@ an INCLUSIVE region per band, with the  identical placement to run 004 (WNS -20.
 channel's cells added to the region     the global placer initialises only the top-level region
                                         (``GPL-0032 Initialize Region: Top-level``), so it ignores such
                                         regions, and the detailed placer reports no cell in a wrong region
-an EXCLUSIVE region per band with a     the global placer initialises each band (``Region area:
-group holding the channel's cells       9804.525 um^2``), but at iteration 940 the overflow was still
+an EXCLUSIVE region per band with a     the global placer initialises each band
+group holding the channel's cells       (``Region area: 9804.525 um^2``), but at iteration 940 the overflow was still
                                         0.69 and the wire length 3.3e6 um against 4.2e5 um without
                                         fences; the run was stopped
 ======================================= ===================================================================
