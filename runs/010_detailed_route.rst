@@ -1,5 +1,5 @@
-Run 010: detailed route to the end
-==================================
+Run 010: where the detailed router spends its time
+==================================================
 
 Run 009 stopped its second detailed-route attempt 38 minutes into the router's second iteration, with
 no sign of whether the router would converge at all. Before another multi-hour attempt, a window of
@@ -13,8 +13,8 @@ A short OpenROAD script kept the 3,882 instances that lie wholly inside a 30 x 3
 second attempt's ``5_1_grt.odb`` (x 60 to 90 um, y 90 to 120 um, channel 1's logic), removed every
 other instance and every net left with fewer than two pins, and routed it with the flow's layer
 adjustments on 4 threads. The window's cells are mostly complex gates (OA211, NAND2, AO21, OR3) and
-391 scan flops. Per unit area the window matched the whole block: 1,313 violations after the first
-iteration against 37,049 on a core about 28 times larger, and 17 CPU minutes against 11.8 CPU hours.
+391 scan flops. It left 1,313 violations after the first iteration, the whole block's count per unit
+area (37,049 on a core about 28 times larger), in 17 CPU minutes against the block's 11.8 CPU hours.
 
 ============================================== ========== ========== ========== ==============
 Window                                          Iter 0     Iter 1     Iter 2     Iter 0 CPU
@@ -26,7 +26,7 @@ one site of padding right of every cell         1,186      n/a        n/a       
 
 Most of the first iteration's markers in the window were end-of-line keep-outs on M2 (603) and
 rechecks (181 on M2, 110 on M3), as on the whole block. The second iteration removed 85% of them, so
-the router does converge on this placement. The stock strap pitch and the padding each saved about a
+the router does converge on this placement. The wider strap pitch and the padding each saved about a
 tenth of the count and of the time, not enough to justify rebuilding from the floorplan or the
 placement. The detailed route was therefore restarted from the second attempt's global-route database at
 98084ae (no flow file had changed since) on 14 threads. It repeated the second attempt exactly:
@@ -39,9 +39,9 @@ Window grid
 
 Twenty windows of 20 x 20 um, in four columns (x from 10, 45, 80 and 115 um) and five rows (y from
 5, 50, 95, 140 and 185 um), were cut from the same database and routed through two iterations on 2
-threads each. The count fell by 78 to 94% in the second iteration in every window that reached it, but the time per cell
-was not even: the windows beside the western SRAMs took two to six times as long per cell as those in the
-middle.
+threads each (the last windows were stopped to free the machine). The count fell by 78 to 94% in
+the second iteration in every window that reached it, but the time per cell was not even: the windows
+beside the western SRAMs took two to six times as long per cell as those in the middle.
 
 ========== ======== ================= ================= ===============
 Window     Cells    Iter 0 / Iter 1   Iter 0 CPU        Iter 1 CPU
@@ -49,7 +49,7 @@ Window     Cells    Iter 0 / Iter 1   Iter 0 CPU        Iter 1 CPU
 x10 y140   1,428    627 / n/a         29 min 29 s       stopped
 x10 y95    1,281    491 / 58          24 min 28 s       36 min 28 s
 x10 y5     1,345    665 / 117         17 min 59 s       24 min 58 s
-x45 y185   1,472    467 / 59          15 min 27 s       n/a
+x45 y185   1,472    467 / 59          15 min 27 s       24 min 26 s
 x45 y95    1,744    485 / 106         9 min 33 s        12 min 46 s
 x80 y50    1,703    420 / 75          6 min 4 s         7 min 26 s
 x45 y140   1,647    459 / 73          4 min 34 s        5 min 50 s
@@ -169,16 +169,21 @@ peak memory                     35.7 GB         36.0 GB
 wire                            753,950 um      745,589 um
 =============================== =============== ===============
 
-The run was stopped at the start of the second iteration, which took about 90 minutes on run 009's
-database, so no detailed route has yet reached its end. The windows show the router converging
-wherever it was given a second iteration, and the whole block takes about an hour for each of the
-three full rip-up iterations, the second the slowest, plus the tail. The next pass gives the route its hours from this global-route
-database, before anything else is run on the machine.
+The run was stopped at the start of the second iteration, which on run 009's database had been on
+course for about 90 minutes, so no detailed route has yet reached its end. The windows show the
+router converging wherever it was given a second iteration. On the whole block the first full rip-up
+iteration takes about an hour and the second longer, with the third and the tail still to come, so
+the next pass gives the route its hours from the start, before anything else runs on the machine.
 
 .. image:: run010_global_route.png
 
 The picture is the new global-route database (``scripts/layout_picture.py``); the placement is that
 of run 009, since only the tree and what followed it were run again.
+
+A route cannot be carried across a stop either. On one window (x45 y140), the router's snapshot of
+the first iteration (``set_debug_level DRT snapshot 1``, 459 violations) was read back and routed
+again for three iterations: the first two took as long as a fresh first iteration, and the count
+stayed at 344 in all three.
 
 What was not run: no iteration beyond the first on the whole block, no timing on detailed-route
 parasitics, and no sign-off check of any kind on this database.
