@@ -148,7 +148,10 @@ every SDFHx1 swapped for SDFHx2 and legalized    764          29 min 19 s
 None of them changed the time by more than a tenth. Neither spacing, nor the two nets that every
 flop shares, nor the next drive strength of the same flop is what slows the router. The cost sits in
 the scan flops' pin access where they stand 300 or more to a 20 um window, and the remaining levers
-are the number of flops and a route that is simply given its hours.
+are the number of flops and a route that is simply given its hours. Most flops hold stored data
+rather than pipeline state: of the 19,229, the schedule controller's row tables hold 6,144 and its
+line registers 3,072, the skid entries 2,880 and the write queue's slot values 1,536 (counted by
+register name on the global-route database, three channels together).
 
 Whole block
 -----------
