@@ -74,13 +74,15 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail.tcl
 export ROUTE_THREADS = 14
-# The whole detailed route takes an estimated 4 to 6 hours on 14 threads, most
-# of it in the scan-flop arrays beside the western SRAMs (run 010). To have a
-# whole sign-off run on a routed layout, this pass stops the router after its
-# first two iterations and skips the antenna repair after it, each round of
-# which is another detailed route; the violations left are listed in
-# signoff/pending (run 011). Set DETAILED_ROUTE_END_ITERATION = 64 (the
-# flow's default) and SKIP_ANTENNA_REPAIR_POST_DRT = 0 for a converged route.
+# The whole detailed route was estimated at 4 to 6 hours on 14 threads, most of
+# it in the scan-flop arrays beside the western SRAMs (run 010). To have a
+# whole sign-off run on a routed layout within one working day, this pass
+# stops the router after its third iteration (iterations 0 to 2) and skips the
+# antenna repair after it, each round of which is another detailed route. The
+# violations left are listed in signoff/pending. In run 011 the three
+# iterations took 31, 46 and 34 minutes and left 36,794, 5,340 and 4,053
+# violations. Set DETAILED_ROUTE_END_ITERATION = 64 (the flow's default) and
+# SKIP_ANTENNA_REPAIR_POST_DRT = 0 for a converged route.
 export DETAILED_ROUTE_END_ITERATION ?= 2
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 
