@@ -6,7 +6,10 @@ import klayout.db as db
 import klayout.lay as lay
 
 COLOURS = {"channel0": 0xd9603b, "channel1": 0x3b8bd9, "channel2": 0x4caf50, "channel3": 0x9c6ade,
-           "channel4": 0xe0b030, "shared": 0x7f7f7f, "macro": 0x303030, "physical": 0xdddddd}
+           "channel4": 0xe0b030, "shared": 0x7f7f7f, "macro": 0x303030, "physical": 0xdddddd,
+           "marker": 0xff0000}
+# A router marker is a few nm wide; it is drawn as a square of this side (um) so that it shows.
+MARKER_SIDE = 0.8
 
 
 def master_sizes(lef_files):
@@ -41,6 +44,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=600)
+    parser.add_argument("--markers", help="the detailed router's violation report (-output_drc), drawn in red")
     args = parser.parse_args()
 
     sizes = master_sizes(args.lef)
@@ -80,6 +84,20 @@ def main():
                 placed += 1
     if die is None or placed == 0:
         sys.exit("layout_picture: no die area or no placed component in the DEF")
+    markers = 0
+    if args.markers:
+        with open(args.markers) as file:
+            for line in file:
+                if "bbox" not in line:
+                    continue
+                numbers = [float(value) for value in re.findall(r"-?\d+\.?\d*", line.split("bbox", 1)[1])]
+                if len(numbers) < 4:
+                    sys.exit(f"layout_picture: unparsed marker line: {line.strip()}")
+                centre = db.DPoint((numbers[0] + numbers[2]) / 2, (numbers[1] + numbers[3]) / 2)
+                half = MARKER_SIDE / 2
+                top.shapes(layers["marker"]).insert(
+                    db.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+                markers += 1
     top.shapes(layers["physical"]).insert(db.DPath([die.p1, db.DPoint(die.left, die.top), die.p2,
                                                     db.DPoint(die.right, die.bottom), die.p1], 0.5))
 
@@ -102,7 +120,7 @@ def main():
     view.zoom_box(die.enlarged(2, 2))
     height = int(args.width * die.height() / die.width())
     view.save_image(args.out, args.width, height)
-    print(f"layout_picture: {placed} components drawn into {args.out}")
+    print(f"layout_picture: {placed} components and {markers} markers drawn into {args.out}")
 
 
 if __name__ == "__main__":
