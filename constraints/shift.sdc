@@ -8,6 +8,14 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # open and bypasses the reset synchronizers, so the tester drives the resets.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
+# The tester holds both reset pins high while it shifts (doc/interface.rst,
+# Resets), as the scan shift simulation does. With the synchronizers bypassed,
+# a free rst_n would time a path from rst_n through the reset logic to
+# prod_ready, which no pair of half-period port budgets can meet, and its
+# hold into the synchronizer's first stage, which func leaves untimed as an
+# asynchronous input (run 011).
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports reg_rst_n]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

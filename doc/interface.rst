@@ -172,7 +172,8 @@ the domain's clock.
   can be taken in the first cycle that it is high. A register request made in the first ``reg_clk``
   cycle after the synchronized register reset falls is served.
 
-In ``scan_mode`` the reset synchronizers are bypassed, so the reset pins act directly.
+In ``scan_mode`` the reset synchronizers are bypassed, so the reset pins act directly. While the
+chains shift (``scan_en`` high), ``rst_n`` and ``reg_rst_n`` are held high.
 
 Timing at the ports
 -------------------
