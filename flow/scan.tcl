@@ -191,5 +191,50 @@ foreach port {clk reg_clk} {
   }
 }
 
+# SCAN PORT BUFFERS
+# The flow buffers the ports before global placement, when the scan inputs
+# had no load and the scan outputs a tie, so the chains reach their ports
+# unbuffered; in run 011 six scan ports met a flop or its functional loads
+# directly. Each scan port gets its own buffer, at the port, which detailed
+# placement then legalizes: an input's buffer drives what the port drove, and
+# an output's buffer takes the chain's last net and drives the port alone.
+proc buffer_scan_port { block bterm master } {
+  regsub -all {[][]} [$bterm getName] _ base
+  set old_net [$bterm getNet]
+  set new_net [odb::dbNet_create $block "${base}buffered"]
+  set inst [odb::dbInst_create $block $master "${base}buffer"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$old_net getITerms] {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+  } else {
+    $bterm disconnect
+    $bterm connect $new_net
+  }
+  [$inst findITerm A] connect $old_net
+  [$inst findITerm Y] connect $new_net
+
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[\d+\]$} [$bterm getName]]} {
+    buffer_scan_port $block $bterm $port_buffer
+    incr buffered
+  }
+}
+global_connect
+utl::info FLW 905 "Scan ports: $buffered buffered."
+
 # Buffers from timing-driven placement come without supply connections.
 global_connect
