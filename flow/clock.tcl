@@ -31,8 +31,15 @@ if {!$taken_off} {
 }
 
 # SRAM CLOCKS ON THE REGISTER TREE
-# Each pin joins the leaf net below its channel gate whose buffer is nearest.
+# Each SRAM finds the leaf net below its channel gate whose buffer is nearest.
 # The walk passes buffers only, so a leaf clock gate never stops an SRAM.
+# Hung on that leaf itself, the SRAM's pins loaded it with the wire to the
+# SRAM edge: in run 011 one such leaf drove 60.5 fF, with 112 ps of slew at
+# the SRAM and 78.6 ps at its registers (limit 60 ps at TT). The SRAM's pins
+# get a buffer of their own instead, beside them, driven from the net above
+# that leaf, so that it stands in for a leaf buffer and the SRAM keeps the
+# registers' arrival.
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 foreach inst $srams {
   set name [$inst getName]
   foreach pin_name {rclk wclk} {
@@ -73,10 +80,33 @@ foreach inst $srams {
     if {$best eq ""} {
       utl::error FLW 931 "No register leaf below $net_name for $name/$pin_name."
     }
-    $pin connect $best
-    utl::info FLW 932 [format "%s/%s on %s, %.1f um from its buffer." $name $pin_name [$best getName] [expr {$best_distance / double($dbu)}]]
+    dict set leaf_of $pin_name $best
+    utl::info FLW 932 [format "%s/%s below %s, %.1f um from its buffer." $name $pin_name [$best getName] [expr {$best_distance / double($dbu)}]]
   }
+
+  set leaf_driver [lindex [lmap iterm [[dict get $leaf_of rclk] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  set parent [[$leaf_driver findITerm A] getNet]
+  regsub -all {[][/.\\]+} $name _ base
+  set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$base"]
+  set clock_net [odb::dbNet_create $block "clknet_sram_$base"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $clock_net
+  set sum_x 0
+  set sum_y 0
+  foreach pin_name {rclk wclk} {
+    set pin [$inst findITerm $pin_name]
+    $pin connect $clock_net
+    lassign [$pin getAvgXY] found pin_x pin_y
+    incr sum_x $pin_x
+    incr sum_y $pin_y
+  }
+  $buffer setLocation [expr {$sum_x / 2}] [expr {$sum_y / 2}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 933 "$name clocked by [$buffer getName] from [$parent getName]."
 }
+global_connect
+detailed_placement
 
 # PORT BUDGETS FROM THE TREE
 # Port budgets count from the mean clock arrival, which exists only once the
