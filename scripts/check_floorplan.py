@@ -249,10 +249,21 @@ def main():
             net = net_of.get((owner, "CLK" if master.startswith("ICG") else "A"))
         return None
 
+    # A scan port may meet the chain through a buffer of its own.
+    def buffered(net):
+        """The output nets of the buffers that net drives."""
+        return [net_of.get((instance, "Y")) for instance, pin in loads.get(net, [])
+                if pin == "A" and placed["components"][instance][0].startswith("BUF")]
+
+    def reaches(net, port):
+        return any(("PIN", port) in placed["nets"].get(candidate, []) for candidate in [net] + buffered(net))
+
     chains = int(settings["SCAN_CHAINS_CORE"]) + 1
     stitched = set()
     for index in range(chains):
         net = next((net for net, connections in placed["nets"].items() if ("PIN", f"scan_in[{index}]") in connections), None)
+        if net is not None and not any(pin == "SI" for _, pin in loads.get(net, [])) and len(buffered(net)) == 1:
+            net = buffered(net)[0]
         domain = "reg_clk" if index == chains - 1 else "clk"
         length = 0
         while net is not None:
@@ -270,7 +281,7 @@ def main():
                 failures += fail(f"chain {index} on {domain} passes {instance}, clocked from {root}")
                 break
             net = net_of.get((instance, "QN"))
-        if length and ("PIN", f"scan_out[{index}]") not in placed["nets"].get(net, []):
+        if length and not reaches(net, f"scan_out[{index}]"):
             failures += fail(f"chain {index} does not end on scan_out[{index}]")
         print(f"chain {index} on {domain}: {length} flops")
     if scan - stitched:
