@@ -19,9 +19,11 @@ Run Purpose                  Stage        WNS ps   TNS ns    Hold ps  Overflow  
 009 first detailed iteration detail route n/a      n/a       n/a      n/a       37k   n/a       98084ae
 010 windows, first route     detail route n/a      n/a       n/a      n/a       n/a   n/a       98084ae
 010 tree BUFx4 to BUFx12f    global route +0.2     0.000     +10.0*   0         n/a   n/a       aecc514
+011 first whole sign-off    detail route -18.4    -0.091    -2.4     0         4,053 16,104    d4c9ae6
 === ======================== ============ ======== ========= ======== ========= ===== ========= =======
 
 Records: ``001_channel_count.rst``, ``002_mutants.rst`` (bench only), ``003_place_four_channels.rst``,
 ``004_place_three_channels.rst``, ``005_channel_fences.rst``, ``006_clock_tree.rst``, ``007_global_route.rst``,
-``008_signoff_rehearsal.rst``, ``009_full_pass.rst``, ``010_detailed_route.rst``.
+``008_signoff_rehearsal.rst``, ``009_full_pass.rst``, ``010_detailed_route.rst``,
+``011_first_signoff.rst`` (signoff's own timing on extracted parasitics; DRC is the router's count).
 (*) Hold with both corners loaded in the flow's session, not at FF alone.

@@ -8,12 +8,12 @@ Area-Efficient Reduction Circuits on FPGAs", Section 3). A round-robin merge sen
 one result port, and a register port on its own 100 MHz clock holds enables and status. The block is
 built flat on ASAP7 at 900 MHz.
 
-![Layout after global route](runs/run010_global_route.png)
+![Routed layout with the router's markers](runs/run011_routed.png)
 
-The layout after global route with the clock tree of BUFx4 to BUFx12f (run 010), drawn by
-`scripts/layout_picture.py` from its DEF: channels 0, 1 and 2 in orange, blue and green, SRAMs in
-black, and in grey the shared logic and the clock-tree and hold buffers. The channels lie mostly in
-their bands, with channel 1 reaching into its neighbours near the west edge.
+The routed layout of run 011, drawn by `scripts/layout_picture.py` from its DEF: channels 0, 1 and 2
+in orange, blue and green, SRAMs in black, shared logic and clock-tree and hold buffers in grey, fill
+in light grey, and in red the 4,053 violations that the detailed router left when this pass stopped it
+after its third iteration. They lie over the whole core.
 
 The ports and registers are specified in [doc/interface.rst](doc/interface.rst), the schedule, clocking,
 floorplan and budgets in [doc/plan.rst](doc/plan.rst), and the design review with the test for each
@@ -21,19 +21,19 @@ finding in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The block is **not signed off**, and no whole sign-off run on a routed layout exists yet. The full pass
-of run 009 went from a clean checkout through synthesis, scan, floorplan, placement, clock tree and
-global route with the committed flow, and its detailed routes were stopped in the second iteration. Run
-010 looked into why. Windows cut from the global-route database and routed alone show that the router
-converges (its second iteration removes 78 to 94% of the markers), but that the time per cell varies
-up to sixfold, the slowest windows being the scan-flop arrays of the schedule controller beside the western
-SRAMs. The clock tree is now built from BUFx4 to BUFx12f in place of the BUFx24 that the tree builder
-chose alone. That cut the tree's buffer area from 1,061 to 621 um2, the hottest 10 um bin from 97% to
-86%, the hold cells at global route from 443 to 67 and the global-route stage from 31 to 19 minutes, but
-the slow windows routed only 5 to 13% faster. On the whole block the first detailed iteration then left
-36,794 violations in 65 minutes on 14 threads (37,049 in 56 minutes before), and the run was stopped
-there, as the full route takes several hours. There is no GDS with routing, no DRC or LVS result and no
-`signoff/pending` list yet, since its rows must come from a whole run on the routed layout.
+The block is **not signed off**. Run 011 took a clean checkout from synthesis to GDS with the committed
+flow and ran the whole sign-off on it, both modes at SS, TT and FF, and the project's own scripts. The
+detailed route was stopped after its third iteration with 4,053 violations (`flow/config.mk`: the whole
+route had been estimated at 4 to 6 hours), so the layout has shorts, and routing, DRC and LVS fail.
+Every miss of that run stands in `signoff/pending` with its figure. Besides the unfinished route they
+are: the rtl check, which cannot pair the registers that synthesis renamed (the flattened memories and
+the ID-word bits; gatesim passes on the same netlist); setup at SS (-18.4 ps on 14 endpoints) and hold at
+FF (-2.4 ps on 5 SRAM write-data endpoints) after detailed routing; clock slew at TT on 38 pins (78.6 ps
+against 60); and six scan ports without a port buffer. The shift mode's reset paths that the first run
+also failed were a constraint error: `constraints/shift.sdc` now holds both resets high, as the tester
+does while it shifts. A second sign-off run on the same layout, with those constraints and the pending
+list, ended SIGNOFF OPEN: 20 checks passed and every failed item is a pending row. The figures below
+come from run 011 (layout of commit d4c9ae6, sign-off constraints of de0bf00, `runs/signoff.csv`).
 
 RTL freeze: the RTL is frozen at commit dba1257 (`rtl/`, unchanged since). A later RTL change needs a
 reason from a report, a review or a failing test, recorded in `runs/`. The die outline of 152.879 um by
@@ -42,35 +42,42 @@ and `die_area_um2` of at most 32,477 is a goal of `signoff/rdu.toml`.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.111 ns, slack >= 0 | -30.2 ps at placement (ideal clocks, run 009); +0.7 ps after the tree and repair; +0.2 ps after global route (flow's session) | [runs/010](runs/010_detailed_route.rst) |
-| hold | slack >= 0 | +7.3 ps after the tree, +10.0 ps after global route (flow's session, both corners loaded) | [runs/010](runs/010_detailed_route.rst) |
-| channel trees, insertion and skew at SS | as small as the loop allows | 502 to 520 ps, 71 to 89 ps (global-route estimate, `scripts/physical_report.py`) | [runs/010](runs/010_detailed_route.rst) |
-| port registers against the mean arrival | signoff's allowance (5% of the period or 30 ps) | 446 to 531 ps at SS, 57.9 ps early and 27.3 ps late against their mean (global-route estimate); not judged by signoff yet | [runs/010](runs/010_detailed_route.rst) |
-| throughput, lowest channel | 1000 products per kcycle | 1000 | signoff bench, [runs/008](runs/008_signoff_rehearsal.rst) |
-| drain latency, last product to last sum | at most 133 cycles | 124 in the workload, 125 worst (bench `worst_drain`, model search) | signoff bench |
-| cells | planned about 50,000, ceiling 100,000 (x1.5 at synthesis) | 105,040 at synthesis (signoff size passes, run 009); 107,326 placed after global route | [runs/010](runs/010_detailed_route.rst) |
-| die area | at most 32,477 um2 | 32,476 um2 | [runs/008](runs/008_signoff_rehearsal.rst) |
-| utilization | 54% at the floorplan | 54.1% at the floorplan (run 009), 56.9% after global route | [runs/010](runs/010_detailed_route.rst) |
-| SLVT share | at most 25% of cells | 0.6% after global route (640 of 107,326) | [runs/010](runs/010_detailed_route.rst) |
-| static IR drop | at most 3% per rail | not measured (needs the routed layout) | |
-| idle power ratio | at most 15% | 2.0% after the first tree (run 006, an estimate); not measured on this pass | [runs/006](runs/006_clock_tree.rst) |
-| detailed route | converged, no violations | not converged: 36,794 violations after the first iteration, stopped there | [runs/010](runs/010_detailed_route.rst) |
-| DRC, LVS | clean | not run on a routed layout | |
-| scan | 17 chains shift clean | 17 chains, 42,294 bits, no error (global-route netlist, `scripts/scan_flush.py`) | [runs/009](runs/009_full_pass.rst) |
-| coverage | 90% lines and branches | 99.7% lines, 99.6% branches | signoff coverage, in CI |
-| mutants | 85% of 30, 70% of 20 control | 26 of 30, 16 of 20 | [runs/002](runs/002_mutants.rst) |
+| core clock, setup at SS with OCV | 1.111 ns, slack >= 0 | **-18.4 ps** in signoff's timing (14 endpoints, 0.091 ns in all); +0.2 ps at global route in the flow's session | [runs/011](runs/011_first_signoff.rst) |
+| hold, func at FF | slack >= 0 | **-2.4 ps** (5 SRAM write-data endpoints); +7.0 ps at SS | [runs/011](runs/011_first_signoff.rst) |
+| shift mode at 100 MHz | slack >= 0 | setup met; hold **-2.4 ps** at FF on the same 5 endpoints (second run, shift constraints of de0bf00) | [runs/011](runs/011_first_signoff.rst) |
+| channel trees, insertion and skew at SS | as small as the loop allows | 404 to 494 ps, skew 66 to 89 ps (extracted, `scripts/physical_report.py`) | [runs/011](runs/011_first_signoff.rst) |
+| port registers against the mean arrival | signoff's allowance, 55.6 ps | 43.6 ps at SS (signoff's port-skew item, passed) | [runs/011](runs/011_first_signoff.rst) |
+| clock slew | at most 60 ps at TT | **78.6 ps** on 38 of 19,261 clock pins | [runs/011](runs/011_first_signoff.rst) |
+| throughput, lowest channel | 1000 products per kcycle | 1000 | [runs/011](runs/011_first_signoff.rst) |
+| drain latency, last product to last sum | at most 133 cycles | 124 in the workload, 125 worst | [runs/011](runs/011_first_signoff.rst) |
+| cells | planned about 50,000, ceiling 100,000 (x1.5 at synthesis) | 105,043 at synthesis, 93,896 logic cells (signoff size passes); 107,326 placed | [runs/011](runs/011_first_signoff.rst) |
+| die area | at most 32,477 um2 | 32,476 um2 | [runs/011](runs/011_first_signoff.rst) |
+| utilization | 54% at the floorplan | 56.9% after routing | [runs/011](runs/011_first_signoff.rst) |
+| SLVT share | at most 25% of cells | 0.60% (640 of 107,326) | [runs/011](runs/011_first_signoff.rst) |
+| static IR drop | at most 3% per rail | 1.76% VDD, 1.71% VSS | [runs/011](runs/011_first_signoff.rst) |
+| power | recorded | 52.73 mW in the workload at TT, 29.4 mW of it in the SRAMs | [runs/011](runs/011_first_signoff.rst) |
+| idle power ratio | at most 15% | 1.21% at TT (`scripts/idle_ratio.py`) | [runs/011](runs/011_first_signoff.rst) |
+| detailed route | converged, no violations | **4,053** violations, stopped after the third iteration | [runs/011](runs/011_first_signoff.rst) |
+| DRC, LVS | clean | **fail**: 63 judged DRC markers in 71 of 352 windows; 124 LVS shorts | [runs/011](runs/011_first_signoff.rst) |
+| equivalence with the RTL | proved | equiv passes; rtl **fails**: 4,225 registers unpaired or unproved | [runs/011](runs/011_first_signoff.rst) |
+| scan | 17 chains shift clean | 17 chains, 42,294 bits, no error (final netlist); 6 scan ports without a port buffer | [runs/011](runs/011_first_signoff.rst) |
+| coverage | 90% lines and branches | 99.7% lines, 99.6% branches | [runs/011](runs/011_first_signoff.rst), and in CI |
+| mutants | 85% of 30, 70% of 20 control | 86.7% of all, 80% of control | [runs/011](runs/011_first_signoff.rst) |
 
 Closed: the specification and review table, the reference model and its vectors, the RTL at three
 channels (frozen), the testbench with coverage and mutants in CI, the constraints by mode, the flow
-through global route with scan chains kept within clock groups, a clock tree of BUFx4 to BUFx12f,
-hold repair with delay cells, the sign-off configuration (crossings, scan insertion, register bits
-that read 0), and the hand-off views target.
+from a clean checkout to GDS with scan chains kept within clock groups, a clock tree of BUFx4 to
+BUFx12f, hold repair with delay cells, the sign-off configuration, a whole sign-off run on a routed
+layout with every miss in `signoff/pending`, the own scripts on the final netlist (scan flush,
+four-state check, idle ratio, physical report), and the hand-off views target.
 
-Open: detailed routing to a clean database (about an hour an iteration on 14 threads, slowest in the
-scan-flop arrays, run 010), GDS with routing, the whole `make signoff` run in both modes with every miss
-in `signoff/pending`, DRC and LVS, static IR drop, the idle ratio and scan flush on the final netlist,
-the port registers against the mean arrival as signoff judges them, holding the channels to their
-bands, and the views from a routed layout.
+Open, each a row of `signoff/pending`: a converged detailed route (then routing, DRC and LVS),
+register names that the rtl check can pair (synthesis already keeps flop names, but the unpacked
+arrays and the ID-word bits come out under other names), an ECO for the last setup and hold endpoints
+on the clean route, and the clock slew at TT. The scan ports have buffers of their own in the flow
+since commit e427967, tried through placement only, and the SRAM clock pins since c04bf85, tried
+through the clock tree only. The views of run 011 come from a layout with
+shorts and are not for hand-off.
 
 The channel count was set to 3 from the first synthesis, the value in the accepted range of 3 to 5
 nearest to the planned 50,000 cells; the plan's size is corrected to about 105,000 cells with six SRAMs.
@@ -93,7 +100,8 @@ signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 p
 - `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route` and `make final` run
   the flow stages into `build/flow/`. `make signoff` cleans the flow, rebuilds to GDS, runs
   `signoff run --record signoff/rdu.toml` and then the project's own scripts (`scripts/own_checks.mk`:
-  scan flush, four-state check, idle ratio, physical report); it has not yet run to its end.
+  scan flush, four-state check, idle ratio, physical report). Run 011 ran the same steps one by one
+  on a clean clone, with the router on 14 threads: 2 h 40 min to GDS and 52 minutes for the sign-off run.
 - `make views` writes the hand-off views into `build/views/` from the final database: GDS, abstract
   LEF, netlist, SPEF and Liberty for the slow, typical and fast corners, each corner in a session of
   its own.
