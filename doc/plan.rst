@@ -232,6 +232,8 @@ it, no load pending, the queue and the skid empty, every credit back with none i
 held. The enable is forced on during core reset so that
 the synchronous reset reaches every flop. The SRAM clock pins are taken off the macro tree and hung on
 the channel's register tree so that the SRAMs and the flops that talk to them share the gate's delay.
+Each SRAM's two clock pins get a buffer of their own beside the SRAM, driven from the level above the
+nearest register leaf, so that no register leaf carries the wire to an SRAM edge (run 011).
 The tree is built from BUFx4, BUFx6f, BUFx8 and BUFx12f, with its wires modelled on M5. BUFx24, the
 builder's own choice, is left out, since its buffers sit among the flops that they drive and took up
 to 30% of a 10 um bin there.
@@ -263,7 +265,8 @@ Full scan with muxed scan flops (ASAP7 SDFH, whose only output is QN, so every c
 within one clock domain: 16 chains on ``clk`` and one on ``reg_clk``, so no lockup latches are needed.
 The synchronizer flops and reset synchronizers are left out of the chains, and no chain ends on a
 synchronizer's first stage. ``scan_en`` selects shift and drives every clock gate's test enable.
-``scan_mode`` bypasses the reset synchronizers. In shift mode both clocks run at 100 MHz.
+``scan_mode`` bypasses the reset synchronizers. In shift mode both clocks run at 100 MHz, and both
+reset pins are held high. Each scan port has a buffer of its own at the port.
 
 Timing budgets
 --------------
