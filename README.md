@@ -95,8 +95,8 @@ signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 p
 - `make ci` is the test command. It runs the model tests, the adder's unit test, signoff's lock,
   design, bench, coverage and mutants checks, the flow through global placement with its own checks
   (unconstrained endpoints, unmatched constraints, macros, supplies, floorplan and scan targets), and
-  signoff's early check on the placed database. A run from a clean clone of commit aecc514 took 28 minutes
-  on 15 cores beside a clock-tree and global-route run on 14 threads, and ended with `ci: 5 passed, 0 failed`.
+  signoff's early check on the placed database. A run from a clean clone of commit e072728, with an empty HOME, took 22 minutes
+  on 15 cores and ended with `ci: 5 passed, 0 failed`.
 - `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route` and `make final` run
   the flow stages into `build/flow/`. `make signoff` cleans the flow, rebuilds to GDS, runs
   `signoff run --record signoff/rdu.toml` and then the project's own scripts (`scripts/own_checks.mk`:
