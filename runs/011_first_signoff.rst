@@ -49,7 +49,7 @@ Sign-off
 
 The first sign-off run took 52 minutes, 51 of them in the routing check's tiles. It ended SIGNOFF
 FAIL with 20 checks passed and rtl, routing, drc, lvs, slack, clocks and electrical failed (lock
-N/A, as the clone had no shared lock beside it; CI runs lock).
+N/A in that clone, which had nothing to compare it with; CI runs the lock check).
 
 ============= ====== ===================================================================================
 Check         Result Figures
