@@ -19,7 +19,7 @@ Run Purpose                  Stage        WNS ps   TNS ns    Hold ps  Overflow  
 009 first detailed iteration detail route n/a      n/a       n/a      n/a       37k   n/a       98084ae
 010 windows, first route     detail route n/a      n/a       n/a      n/a       n/a   n/a       98084ae
 010 tree BUFx4 to BUFx12f    global route +0.2     0.000     +10.0*   0         n/a   n/a       aecc514
-011 first whole sign-off    detail route -18.4    -0.091    -2.4     0         4,053 16,104    d4c9ae6
+011 first whole sign-off     detail route -18.4    -0.091    -2.4     0         4,053 16,104    d4c9ae6
 === ======================== ============ ======== ========= ======== ========= ===== ========= =======
 
 Records: ``001_channel_count.rst``, ``002_mutants.rst`` (bench only), ``003_place_four_channels.rst``,
