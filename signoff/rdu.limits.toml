@@ -81,3 +81,7 @@ min = 1000
 [[goal]]
 figure = "bench_max_drain_cycles"       # last product of a burst to its last sum
 max = 133
+
+[[goal]]
+figure = "die_area_um2"                 # outline at RTL freeze: 152.879 x 212.431 um, 54% starting utilization
+max = 32477

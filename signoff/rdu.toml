@@ -18,11 +18,6 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Die outline at RTL freeze: 152.879 x 212.431 um (doc/plan.rst, Floorplan)
-[[goal]]
-figure = "die_area_um2"
-max = 32477
-
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
