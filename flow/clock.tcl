@@ -1,8 +1,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# The platform models clock wires at 51 ohm/um, but the tree runs on M5 with
-# 19, so the stock figure would overstate insertion delay and slew.
-set_wire_rc -clock -layer M5
+# CLOCK WIRE MODEL
+# The routed clock nets of run 011 lay 15% on M2, 34% on M3, 30% on M4, 19%
+# on M5 and 2% on M6. The tree is built and timed with that mix rather than
+# with M5 alone, which understated the leaves' resistance by a third and let
+# clock pins reach 78.6 ps of slew at TT after extraction.
+set_wire_rc -clock -resistance 2.93E-02 -capacitance 1.73E-01
 
 set srams [lmap inst [$block getInsts] {expr {[$inst isBlock] ? $inst : [continue]}}]
 set taken_off [expr {[odb::dbStringProperty_find [lindex $srams 0] clock_net_rclk] ne "NULL"}]
@@ -107,6 +110,54 @@ foreach inst $srams {
 }
 global_connect
 detailed_placement
+
+# CLOCK SLEW
+# Drivers whose clock pins see more than CLOCK_SLEW_LIMIT at the slow corner
+# are upsized in rounds, since the tree builder has no slew target of its own.
+# The limit is set below the sign-off limit at TT by the slow corner's ratio
+# and a margin for the routed wire.
+set clock_sizes {
+  BUF {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  ICG {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+}
+set_propagated_clock [all_clocks]
+set clock_pins [get_pins -hierarchical {*/CLK */rclk */wclk}]
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set drivers {}
+  foreach pin $clock_pins {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $::env(CLOCK_SLEW_LIMIT)} continue
+    regexp {^(.*)/([^/]+)$} [get_full_name $pin] -> inst_name pin_name
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] $slew
+      }
+    }
+  }
+  set upsized 0
+  dict for {name slew} $drivers {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set family [dict get $clock_sizes [string range $master 0 2]]
+    set next [lindex $family [expr {[lsearch $family $master] + 1}]]
+    if {$next eq ""} {
+      utl::warn FLW 934 [format "%s (%s) drives clock pins at %.1f ps and has no larger size." $name $master $slew]
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $next]
+    incr upsized
+  }
+  utl::info FLW 935 "Clock slew round $round: [dict size $drivers] drivers over $::env(CLOCK_SLEW_LIMIT) ps, $upsized upsized."
+  if {!$upsized} break
+}
+detailed_placement
+estimate_parasitics -placement
+set slews [lmap pin $clock_pins {list [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}] [get_full_name $pin]}]
+foreach entry [lrange [lsort -real -decreasing -index 0 $slews] 0 9] {
+  utl::info FLW 936 [format "Clock pin slew %.1f ps at %s." {*}$entry]
+}
 
 # PORT BUDGETS FROM THE TREE
 # Port budgets count from the mean clock arrival, which exists only once the

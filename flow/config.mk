@@ -61,6 +61,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export FLOW_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 export SLVT_LIMIT = 25
+# 60 ps at TT is about 80 ps at the slow corner (1.33 times, the ratio of the
+# tree's insertion at SS and TT in run 011); 65 ps leaves 15 ps for the routed wire.
+export CLOCK_SLEW_LIMIT = 65
+
+# Setup is repaired with 20 ps to spare, since signoff's timing on extracted
+# parasitics read the worst path of run 011 18.6 ps worse than the flow's
+# global-route estimate. Hold repair keeps the same setup margin.
+export SETUP_SLACK_MARGIN = 20
 
 # Hold is repaired with 10 ps to spare, since flat timing at the top reads
 # hold inside a block a few ps worse than the block alone.
@@ -74,17 +82,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail.tcl
 export ROUTE_THREADS = 14
-# The whole detailed route was estimated at 4 to 6 hours on 14 threads, most of
-# it in the scan-flop arrays beside the western SRAMs (run 010). To have a
-# whole sign-off run on a routed layout within one working day, this pass
-# stops the router after its third iteration (iterations 0 to 2) and skips the
-# antenna repair after it, each round of which is another detailed route. The
-# violations left are listed in signoff/pending. In run 011 the three
-# iterations took 31, 46 and 34 minutes and left 36,794, 5,340 and 4,053
-# violations. Set DETAILED_ROUTE_END_ITERATION = 64 (the flow's default) and
-# SKIP_ANTENNA_REPAIR_POST_DRT = 0 for a converged route.
-export DETAILED_ROUTE_END_ITERATION ?= 2
-export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 
 # FILL AND FINISH
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/fill.tcl
