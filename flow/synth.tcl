@@ -2,11 +2,25 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# REGISTER ARRAYS
+# The unpacked arrays (queue slots, line and carry registers) are mapped to
+# flops here, one word each. Left to synth, memory_share joins their
+# constant-address ports into wide words, and the flops then carry another
+# index than the RTL (slot_value[0][106] for slot_value[1][42]).
+yosys proc
+memory -nordff -nowiden
+
 # COARSE SYNTHESIS, HIERARCHY KEPT
 synth -run :fine
 convert_liberty_areas
 keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
 synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# Flops are marked keep until they are mapped, so that no two are merged.
+# Once split into bits, flops with the same input would be merged
+# (read_data[18] into read_data[8], boundary_pending[0] into boundary_line[0]),
+# and the rtl check cannot pair RTL registers that only merge bit by bit.
+setattr -set keep 1 t:\$*dff*
 synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
@@ -47,6 +61,7 @@ if { [env_var_exists_and_non_empty LATCH_MAP_FILE] } {
   techmap -map $::env(LATCH_MAP_FILE)
 }
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
+setattr -unset keep t:*DFF*
 opt
 
 # SCAN FLOPS
