@@ -112,49 +112,120 @@ global_connect
 detailed_placement
 
 # CLOCK SLEW
-# Drivers whose clock pins see more than CLOCK_SLEW_LIMIT at the slow corner
-# are upsized in rounds, since the tree builder has no slew target of its own.
-# The limit is set below the sign-off limit at TT by the slow corner's ratio
-# and a margin for the routed wire.
+# The tree builder has no slew target of its own. Clock pins over
+# CLOCK_SLEW_LIMIT at the slow corner are mended in rounds. Pins far from
+# their driver get a repeater halfway along the wire, since there the wire's
+# resistance sets the slew and a larger driver barely helps (the channel
+# gates' clock pins stood 100 to 150 um from a level-1 BUFx24 at 115 ps). A
+# nearer pin gets a larger driver. The limit lies below the sign-off limit at
+# TT by the slow corner's ratio and a margin for the routed wire.
 set clock_sizes {
   BUF {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   ICG {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 }
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set repeater_reach [expr {40 * $dbu}]
+set repeater_cluster [expr {15 * $dbu}]
+set repeaters 0
+
+proc inst_center { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 set_propagated_clock [all_clocks]
 set clock_pins [get_pins -hierarchical {*/CLK */rclk */wclk}]
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
-  set drivers {}
-  foreach pin $clock_pins {
+  set over {}
+  set worst {}
+  foreach pin [concat $clock_pins [get_pins -quiet clkbuf_repeat_*/A]] {
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew <= $::env(CLOCK_SLEW_LIMIT)} continue
-    regexp {^(.*)/([^/]+)$} [get_full_name $pin] -> inst_name pin_name
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set drivers [[$iterm getInst] getName] $slew
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set name [[$other getInst] getName]
+        dict lappend over $name $iterm
+        if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
+          dict set worst $name $slew
+        }
       }
     }
   }
+
   set upsized 0
-  dict for {name slew} $drivers {
-    set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
+  set added 0
+  dict for {name sinks} $over {
+    set driver [$block findInst $name]
+    lassign [inst_center $driver] driver_x driver_y
+    set far {}
+    foreach iterm $sinks {
+      lassign [inst_center [$iterm getInst]] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $repeater_reach} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+
+    # Repeaters, one for each group of far pins
+    while {[llength $far]} {
+      lassign [lindex $far 0] seed seed_x seed_y
+      set group {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry iterm x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $repeater_cluster} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        incr sum_x [lindex $entry 1]
+        incr sum_y [lindex $entry 2]
+      }
+      set net [$seed getNet]
+      incr repeaters
+      incr added
+      set buffer [odb::dbInst_create $block $repeater_master clkbuf_repeat_$repeaters]
+      set repeated [odb::dbNet_create $block clknet_repeat_$repeaters]
+      $repeated setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $repeated
+      foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $repeated
+      }
+      set count [llength $group]
+      $buffer setLocation [expr {($driver_x + $sum_x / $count) / 2}] [expr {($driver_y + $sum_y / $count) / 2}]
+      $buffer setPlacementStatus PLACED
+      utl::info FLW 937 [format "%s repeats %s to %d clock pins, worst %.1f ps." [$buffer getName] [$net getName] $count [dict get $worst $name]]
+    }
+    if {$added} continue
+
+    # Larger driver for near pins
+    set master [[$driver getMaster] getName]
     set family [dict get $clock_sizes [string range $master 0 2]]
     set next [lindex $family [expr {[lsearch $family $master] + 1}]]
     if {$next eq ""} {
-      utl::warn FLW 934 [format "%s (%s) drives clock pins at %.1f ps and has no larger size." $name $master $slew]
+      utl::warn FLW 934 [format "%s (%s) drives clock pins at %.1f ps and has no larger size." $name $master [dict get $worst $name]]
       continue
     }
-    $inst swapMaster [[ord::get_db] findMaster $next]
+    $driver swapMaster [[ord::get_db] findMaster $next]
     incr upsized
   }
-  utl::info FLW 935 "Clock slew round $round: [dict size $drivers] drivers over $::env(CLOCK_SLEW_LIMIT) ps, $upsized upsized."
-  if {!$upsized} break
+  utl::info FLW 935 "Clock slew round $round: [dict size $over] drivers over $::env(CLOCK_SLEW_LIMIT) ps, $upsized upsized, $added repeaters added."
+  if {!$upsized && !$added} break
 }
+global_connect
 detailed_placement
 estimate_parasitics -placement
-set slews [lmap pin $clock_pins {list [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}] [get_full_name $pin]}]
+set slews [lmap pin [concat $clock_pins [get_pins -quiet clkbuf_repeat_*/A]] {list [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}] [get_full_name $pin]}]
 foreach entry [lrange [lsort -real -decreasing -index 0 $slews] 0 9] {
   utl::info FLW 936 [format "Clock pin slew %.1f ps at %s." {*}$entry]
 }
