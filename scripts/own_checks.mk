@@ -14,7 +14,7 @@ OWN_SPEF ?= $(PROJECT_DIR)/build/signoff/rdu/parasitics/CORNER.spef
 
 # Empty takes the power corner of signoff/rdu.toml, which is the typical one unless [power] names another.
 OWN_POWER_CORNER ?=
-OWN_CLOCK_CORNERS ?= SS FF
+OWN_CLOCK_CORNERS ?= SS TT FF
 
 OWN_SCRIPTS = $(PROJECT_DIR)/scripts
 OWN_RUN = cd $(PROJECT_DIR) && $(PYTHON_EXE)

@@ -184,4 +184,53 @@ set values [dict values $port_arrivals]
 set mean_port [report_group "clock_${corner}_port" $values]
 puts [format "clock_${corner}_port_early_ps %.1f" [expr {$mean_port - [tcl::mathfunc::min {*}$values]}]]
 puts [format "clock_${corner}_port_late_ps %.1f" [expr {[tcl::mathfunc::max {*}$values] - $mean_port}]]
+# CLOCK PIN SLEW
+# Register, clock gate and SRAM clock pins, worst ten listed.
+set slews {}
+foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical */CLK -filter "direction == input"] \
+    [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == fakeregfile_64x64" *] -filter "name =~ *clk"]] {
+  set name [string map {\\ {}} [get_full_name $pin]]
+  if {[dict exists $slews $name]} continue
+  dict set slews $name [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+set worst_slews [lsort -real -decreasing -stride 2 -index 1 $slews]
+puts [format "clock_${corner}_slew_max_ps %.1f" [lindex $worst_slews 1]]
+puts "clock_${corner}_slew_pins [dict size $slews]"
+foreach {name slew} [lrange $worst_slews 0 19] {
+  puts [format "  clock pin slew %.1f ps %s" $slew $name]
+}
+
+# ADDER LOOP
+# From the result register through the bypass select into the first stage's
+# exponent compare and swap, in each channel.
+foreach gate [dict keys $gates] {
+  regexp {gen_channel\[(\d+)\]} $gate -> channel
+  set results {}
+  set stage1 {}
+  foreach cell [all_registers] {
+    set name [string map {\\ {}} [get_full_name $cell]]
+    if {[string first "gen_channel\[$channel\].u_channel/u_fadd/" $name] != 0} continue
+    if {[regexp {/u_fadd/out_sum} $name]} {
+      lappend results $cell
+    } elseif {[regexp {/u_fadd/stage1_(large|small|exponent_difference)} $name]} {
+      lappend stage1 $cell
+    }
+  }
+  if {![llength $results] || ![llength $stage1]} {
+    error "no result or first-stage registers in channel $channel"
+  }
+  foreach {kind side} {setup max hold min} {
+    set path [find_timing_paths -from $results -to $stage1 -path_delay $side -group_path_count 1]
+    if {![llength $path]} {
+      error "no adder loop path in channel $channel"
+    }
+    set launch [regsub {/[^/]+$} [string map {\\ {}} [get_full_name [get_property $path startpoint]]] /CLK]
+    set capture [regsub {/[^/]+$} [string map {\\ {}} [get_full_name [get_property $path endpoint]]] /CLK]
+    set launch_arrival [dict get $arrival_of $launch]
+    set capture_arrival [dict get $arrival_of $capture]
+    puts [format "loop_${corner}_channel${channel}_${kind}_ps %.1f" [get_property $path slack]]
+    puts [format "loop_${corner}_channel${channel}_${kind}_skew_ps %.1f" [expr {$capture_arrival - $launch_arrival}]]
+    puts [format "  loop %s channel %d: %s (%.1f ps) to %s (%.1f ps)" $kind $channel $launch $launch_arrival $capture $capture_arrival]
+  }
+}
 puts "PHYSICAL REPORT DONE"
