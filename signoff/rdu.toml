@@ -1,10 +1,15 @@
 include = "signoff/rdu.limits.toml"
 design = "design.json"
 
+# The ECO stage extracts the routed database before the finish stage with
+# -D layout=build/flow/results/asap7/rdu_top/base/5_3_fillcell.
+[vars]
+layout = "build/flow/results/asap7/rdu_top/base/6_final"
+
 [files]
 synth = "build/flow/results/asap7/rdu_top/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/rdu_top/base/6_final.odb"
-gds = "build/flow/results/asap7/rdu_top/base/6_final.gds"
+odb = "$layout.odb"
+gds = "$layout.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
