@@ -71,7 +71,32 @@ route:
 
 final:
 	$(ORFS) place
+	$(ORFS) $(LATE_CORNERS) route
+	$(MAKE) --no-print-directory eco
 	$(ORFS) $(LATE_CORNERS) finish
+
+# ECO
+# Sign-off's own extraction of the routed database, then threshold swaps and
+# hold cells on it (flow/eco.tcl). The result takes the place of the routed
+# database ahead of the finish stage, which writes the final database and GDS.
+ECO_DIR = $(PROJECT_DIR)/build/eco
+ECO_START = $(STAGE_DIR)/5_3_fillcell
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 5
+
+.PHONY: eco
+eco: $(STAGE_DIR)/5_4_eco.odb
+
+$(STAGE_DIR)/5_4_eco.odb: $(ECO_START).odb $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/hold.tcl
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	cd $(PROJECT_DIR) && signoff run signoff/rdu.toml --only parasitics -D layout=$(ECO_START) \
+		--out $(ECO_DIR)/extract -j $(NUM_CORES) > $(ECO_DIR)/extract.log 2>&1 || { tail -n 20 $(ECO_DIR)/extract.log; exit 1; }
+	$(ORFS) $(LATE_CORNERS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_START_ODB=$(ECO_START).odb ECO_SPEF_DIR=$(ECO_DIR)/extract/parasitics ECO_RESULT_ODB=$@.partial \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	mv $@.partial $@
+	cp $@ $(STAGE_DIR)/5_route.odb
 
 # SIGN-OFF
 # The run records its figures in runs/signoff.csv, which is committed with the
@@ -79,16 +104,28 @@ final:
 # They run even after the command fails, and a run without any of them fails.
 OWN_CHECKS ?= own-checks
 
+# The checks run seven at a time, since the routing and DRC checks each hold
+# several GB. Each step's start goes into build/signoff_stages.txt.
+SIGNOFF_JOBS ?= 7
+STAGE_LOG = $(PROJECT_DIR)/build/signoff_stages.txt
+
 signoff: clean-flow
+	mkdir -p $(PROJECT_DIR)/build
+	date -u "+%F %T flow" > $(STAGE_LOG)
 	$(MAKE) --no-print-directory final
 	cd $(PROJECT_DIR) && status=0; \
-	signoff run -j $(NUM_CORES) --record signoff/rdu.toml || status=1; \
+	date -u "+%F %T signoff" >> $(STAGE_LOG); \
+	signoff run -j $(SIGNOFF_JOBS) --record signoff/rdu.toml || status=1; \
+	date -u "+%F %T own checks" >> $(STAGE_LOG); \
 	if [ -z "$(strip $(OWN_CHECKS))" ]; then \
 		echo "signoff: OWN_CHECKS names no checks" >&2; \
 		status=1; \
 	else \
 		$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	fi; \
+	date -u "+%F %T views" >> $(STAGE_LOG); \
+	$(MAKE) --no-print-directory views || status=1; \
+	date -u "+%F %T end" >> $(STAGE_LOG); \
 	exit $$status
 
 clean-flow:

@@ -169,6 +169,7 @@ for {set round 0} {$round < 4} {incr round} {
     }
 
     # Repeaters, one for each group of far pins
+    set driver_repeaters 0
     while {[llength $far]} {
       lassign [lindex $far 0] seed seed_x seed_y
       set group {}
@@ -191,6 +192,7 @@ for {set round 0} {$round < 4} {incr round} {
       set net [$seed getNet]
       incr repeaters
       incr added
+      incr driver_repeaters
       set buffer [odb::dbInst_create $block $repeater_master clkbuf_repeat_$repeaters]
       set repeated [odb::dbNet_create $block clknet_repeat_$repeaters]
       $repeated setSigType CLOCK
@@ -206,7 +208,7 @@ for {set round 0} {$round < 4} {incr round} {
       $buffer setPlacementStatus PLACED
       utl::info FLW 937 [format "%s repeats %s to %d clock pins, worst %.1f ps." [$buffer getName] [$net getName] $count [dict get $worst $name]]
     }
-    if {$added} continue
+    if {$driver_repeaters} continue
 
     # Larger driver for near pins
     set master [[$driver getMaster] getName]

@@ -34,7 +34,8 @@ proc path_cells { path } {
   set cells {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    set inst [get_cells -of_objects $pin]
+    if {[get_property $pin is_port]} continue
+    set inst [$pin instance]
     set name [get_full_name $inst]
     if {$name in $cells} continue
     set master [get_property $inst ref_name]
@@ -63,12 +64,12 @@ report_checks -path_delay max -corner slow -format end -group_path_count 10
 report_checks -path_delay min -corner fast -format end -group_path_count 10
 
 # SETUP BY THRESHOLD SWAPS
-# Cells on paths short of the margin at the slow corner are moved to the next
+# Cells on paths short of the margin at either corner are moved to the next
 # faster threshold (RVT, LVT, SLVT). A swap keeps the footprint and the pins,
 # so the route and the extracted wires stay valid.
 set setup_swaps 0
 for {set round 0} {$round < 8} {incr round} {
-  set paths [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1]
+  set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1]
   if {![llength $paths]} break
   set cells {}
   foreach path $paths {
@@ -91,12 +92,12 @@ for {set round 0} {$round < 8} {incr round} {
 }
 
 # HOLD BY THRESHOLD SWAPS
-# Cells on paths short of the hold margin at the fast corner are moved to the
+# Cells on paths short of the hold margin at either corner are moved to the
 # next slower threshold, nearest the endpoint first. A swap that takes any
 # setup path of the cell below the setup margin is undone.
 set hold_swaps 0
 for {set round 0} {$round < 6} {incr round} {
-  set paths [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1]
+  set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1]
   if {![llength $paths]} break
   # Path ends die with the first swap, so their cells are listed first.
   set ends {}
@@ -134,7 +135,7 @@ report_eco_slack swaps
 # HOLD CELLS
 # Pins still short of the hold margin get a hold cell of their own, placed
 # beside the pin and routed incrementally with the fillers taken out.
-set short [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1]
+set short [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1]
 if {[llength $short]} {
   remove_fillers
   free_hold_cells
@@ -151,7 +152,39 @@ if {[llength $short]} {
 }
 utl::info FLW 973 "ECO: $setup_swaps setup swaps, $hold_swaps hold swaps, [llength $short] endpoints given hold cells."
 
+report_eco_slack end
 report_checks -path_delay max -corner slow -format end -group_path_count 10
 report_checks -path_delay min -corner fast -format end -group_path_count 10
+
+# HOLD CELLS ON SETUP PATHS
+# Each hold cell on the hundred worst setup paths, with its delay there.
+set listed 0
+set failing 0
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1] {
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set inst [expr {[get_property $pin is_port] ? "" : [$pin instance]}]
+    if {$inst ne "" && [string match HB* [get_property $inst ref_name]] && [get_property $pin direction] eq "output"} {
+      incr listed
+      set slack [get_property $path slack]
+      if {$slack < 0} {
+        incr failing
+      }
+      utl::info FLW 974 [format "Hold cell %s (%s) on the setup path to %s: %.1f ps of %.1f ps slack." \
+        [get_full_name $inst] [get_property $inst ref_name] [get_full_name [get_property $path endpoint]] \
+        [expr {[get_property $point arrival] - [get_property $previous arrival]}] $slack]
+    }
+    set previous $point
+  }
+}
+utl::info FLW 975 "Hold cells on the hundred worst setup paths: $listed, $failing of them on failing paths."
+
 source [file join [file dirname [info script]] vt_share.tcl]
 write_db $::env(ECO_RESULT_ODB)
+
+# FLOW ESTIMATE OF THE SAME DATABASE
+# Placement estimates replace the extracted parasitics here, for the
+# correlation with sign-off's timing above.
+estimate_parasitics -placement
+report_eco_slack estimate
