@@ -234,9 +234,20 @@ the synchronous reset reaches every flop. The SRAM clock pins are taken off the 
 the channel's register tree so that the SRAMs and the flops that talk to them share the gate's delay.
 Each SRAM's two clock pins get a buffer of their own beside the SRAM, driven from the level above the
 nearest register leaf, so that no register leaf carries the wire to an SRAM edge (run 011).
-The tree is built from BUFx4, BUFx6f, BUFx8 and BUFx12f, with its wires modelled on M5. BUFx24, the
-builder's own choice, is left out, since its buffers sit among the flops that they drive and took up
-to 30% of a 10 um bin there.
+The tree is built from BUFx4, BUFx6f, BUFx8 and BUFx12f. BUFx24, the builder's own choice, is left
+out, since its buffers sit among the flops that they drive and took up to 30% of a 10 um bin there.
+Its wires are modelled with the layer mix that the router gave the clock nets of run 011 (15% M2, 34%
+M3, 30% M4, 19% M5, 2% M6), about 29 ohm/um, rather than with M5 alone at 19 ohm/um, which hid a third
+of the leaves' resistance.
+
+The tree builder has no slew target, so the flow mends the tree after it is built. Every clock pin
+(registers, clock gates, SRAMs) must see at most 60 ps at TT after extraction. The slow corner gives
+about 1.33 times the typical slew (the ratio of the tree's insertion at SS and TT in run 011), so the
+flow holds 65 ps at the slow corner on placement estimates, which leaves some 15 ps for the routed
+wire. A pin over that limit more than 40 um from its driver gets a BUFx12f repeater halfway along the
+wire, shared by the pins within 15 um of each other, since there the wire sets the slew. A nearer pin
+gets a larger driver. The level-1 buffers of ``clk`` drove the three channel gates and the ingress
+clock gates from 100 to 150 um away, at 92 to 115 ps on placement estimates even as BUFx24.
 
 ``reg_clk`` clocks only the register port and its reset synchronizer, with its own small tree near the
 register port.
@@ -285,6 +296,22 @@ Budgets count from the mean clock arrival at the block's registers. ``clk`` has 
 func and 10 ns in shift, ``reg_clk`` 10 ns in both. Uncertainty is 35 ps for setup and 8 ps for hold.
 Setup is signed off at SS (0.63 V, 100 C), hold at SS and FF, with 5% derates on cells and nets and 10% on
 the SRAMs, whose Liberty is typical only. Figures that rest on that view are estimates.
+
+Timing closure
+--------------
+
+- Setup is repaired with 20 ps to spare at the clock tree and after global routing. In run 011 the
+  worst path read 18.6 ps worse in sign-off's timing on extracted parasitics than in the flow's
+  global-route estimate. Hold repair keeps the same setup margin, so that it never buys hold from a
+  setup-critical branch.
+- Hold is repaired with 10 ps to spare.
+- The ECO stage (``make eco``, ``flow/eco.tcl``) runs on the routed database before the finish stage,
+  with sign-off's own extraction at the slow and fast corners and the sign-off derates. Cells on
+  paths within 5 ps of a setup or hold miss change threshold (faster for setup, slower for hold). A
+  swap keeps the footprint and the pins, so the route and the parasitics stay valid. Endpoints that
+  still lack hold get hold cells, placed and routed incrementally.
+- The adder loop (the result register through the bypass select into the first stage's exponent
+  compare and swap) is reported in every channel by ``scripts/physical_report.py``, with its skew.
 
 Floorplan
 ---------
