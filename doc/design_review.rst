@@ -69,7 +69,8 @@ missed requirement in a corner case.
      - The read is compared at issue against the queue and the result register, and the hit is carried
        into the operand stage. The SRAM model states old data for a read and write of one address.
      - Bench runs ``review`` (rows of 18 with two-cycle gaps) and ``bubbles`` (rows of 17 to 25 with one-
-       and two-cycle gaps, gaps after swaps).
+       and two-cycle gaps, gaps after swaps, and a flush whose first drain step reads an entry with four
+       older writes queued ahead of its own).
    * - DR-7
      - A first outline of 110 um by 155 um at 54% leaves 7,334 um2 for cells, less than the plan's own
        registers need.
@@ -84,7 +85,8 @@ missed requirement in a corner case.
      - Each reset is synchronized on assertion too and gates the handshake outputs (R2-4); the flag
        clear is a level request with an acknowledge.
      - Bench runs ``core_reset`` and ``reg_reset`` (reset asserted between edges in mid-traffic, an
-       access in the first cycle after the reset ends).
+       access in the first cycle after the reset ends, and a flag clear after a register reset that
+       acts on its own flag only).
    * - R2-1
      - A row R splits from A into B and is drained from B while A refills. Its carry fixup is decided
        late, and a tag that held only a pointer into A's table would read the index of the row that
@@ -101,7 +103,9 @@ missed requirement in a corner case.
      - high
      - The gate clears only with the ingress empty too.
      - Bench run ``gate_idle`` (lone one-product row followed by 300 idle cycles, its sum within 133
-       cycles); the model asserts that a gated channel has an empty ingress.
+       cycles); the model asserts that a gated channel has an empty ingress. The proofs in
+       ``tests/formal/`` show that the schedule's idle term alone already keeps the gate open while a
+       product waits.
    * - R2-3
      - With a one-entry ingress, ``prod_ready`` rises when credits return while F is full and the drain
        is unfinished, and a second product overwrites the waiting one.
@@ -144,3 +148,50 @@ missed requirement in a corner case.
      - The drain decides its first step (line 0, column 1) in the swap cycle itself, with a constant
        read address.
      - The model's stall count over the search (none for one channel alone).
+
+Planted faults
+--------------
+
+Each hazard that a finding guards against is also planted back into a copy of the RTL as a
+``[[fault]]`` of the sign-off configuration (patches in ``tests/faults/``), and the testbench must fail
+on it. The table gives the finding that each fault answers and the run that catches it in
+``signoff run signoff/rdu.toml --only faults``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 42 30
+
+   * - Fault
+     - Finding
+     - Change
+     - Caught by
+   * - ``queue_forwarding``
+     - DR-6
+     - A read is no longer compared with the writes waiting in the write-back queue, so it can return
+       the old word of an entry whose sum is queued.
+     - ``workload`` (wrong sum of a long row on channel 1)
+   * - ``gate_clear_ingress``
+     - R2-2
+     - The gate's clear condition loses its ingress-empty term.
+     - Not caught. The schedule's idle term is never true while a product waits at the ingress head,
+       and an ingress without a head entry is empty, so the term never decides the clear. Both are
+       proved in ``tests/formal/`` (see the record of run 012).
+   * - ``gate_clear_head``
+     - R2-2
+     - The gate clears with a product in the ingress: the ingress-empty term is removed and the
+       schedule's idle term no longer sees a leading product at the head.
+     - ``gate_idle`` (the lone rows after an idle gap never leave)
+   * - ``row_index_pointer``
+     - R2-1
+     - An emitting operation carries a pointer into the row table, and the index is read when the sum
+       leaves the adder.
+     - ``workload`` (a sum leaves with the index of another row)
+   * - ``flush_in_flight``
+     - DR-4
+     - The flush no longer waits for the last non-leading addition into the fill buffer.
+     - ``bubbles`` (wrong sum of the first row)
+   * - ``single_ingress``
+     - R2-3
+     - The ingress keeps one entry, ``prod_ready`` follows the enable alone, and a product that arrives
+       while the head waits overwrites it.
+     - ``backpressure`` (a sum for a row that was never completed)

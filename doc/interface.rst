@@ -168,12 +168,55 @@ the domain's clock.
   values and goes on serving requests; BUSY and the flags read 0 once the reset has crossed.
 - ``reg_rst_n`` alone returns the registers to their reset values (ENABLE all ones, pending clears
   dropped) and holds ``reg_ack`` low. Traffic on the product and result ports goes on undisturbed.
+  The sticky flags are held in the core, so INVALID and OVERFLOW read the same flags after the reset,
+  and the first clear written after it acts on its own bits only.
 - ``prod_ready`` rises at the second ``clk`` edge after the synchronized core reset falls, and a product
   can be taken in the first cycle that it is high. A register request made in the first ``reg_clk``
   cycle after the synchronized register reset falls is served.
 
 In ``scan_mode`` the reset synchronizers are bypassed, so the reset pins act directly. While the
 chains shift (``scan_en`` high), ``rst_n`` and ``reg_rst_n`` are held high.
+
+Reset tests
+~~~~~~~~~~~
+
+Each reset is tested alone, in mid-traffic, and with an access in the first cycle after it ends. The
+runs are those of the testbench (``+test=NAME``), and a check is named by the message that it prints
+when it fails.
+
+============= ================================ ========================= ===================================
+Reset         Case                             Run                       Check
+============= ================================ ========================= ===================================
+``rst_n``     asserted between two edges while ``core_reset``            "prod_ready ... res_valid ... while
+              channels 0 and 1 carry rows                                the core is in reset"; rows cut by
+              (channel 2 disabled)                                       the reset never leave after the
+                                                                         release ("... cut by the core
+                                                                         reset, left after the release")
+``rst_n``     registers read during the core   ``core_reset``            "ENABLE during the core reset",
+              reset                                                      "BUSY during the core reset",
+                                                                         "INVALID during the core reset"
+``rst_n``     product offered in the first     ``core_reset``            "prod_ready ... did not rise after
+              cycle after the release                                    the core reset", "channel ... missed
+                                                                         its first ready cycle"
+``rst_n``     64 pulses of one and two cycles  ``core_reset``            "channel ... missed its first ready
+              at 8 to 39 cycles after a long                             cycle after a short core reset";
+              row, a one-product row offered                             every later sum bit-exact
+              in the first ready cycle
+``rst_n``     asserted with ``scan_mode``      ``core_reset``            "prod_ready ... res_valid ... with
+              high (synchronizer bypassed)                               rst_n low in scan mode"
+``reg_rst_n`` asserted between two ``reg_clk`` ``reg_reset``             "prod_ready ... fell, expected high"
+              edges while channels 0 and 1                               on channels 0 and 1; "reg_ack
+              stream rows                                                during the register reset"
+``reg_rst_n`` request held through the reset,  ``reg_reset``             "reg_ack before the synchronized
+              served in the first cycle after                            register reset fell", "request in
+              it ends                                                    the first cycle after the register
+                                                                         reset was not served", "ID reads
+                                                                         ... after the register reset"
+``reg_rst_n`` ENABLE and flag clears after the ``reg_reset``             "ENABLE after the register reset",
+              reset, with one clear done                                 "INVALID after the register reset",
+              before it                                                  "INVALID after the first clear that
+                                                                         follows the register reset"
+============= ================================ ========================= ===================================
 
 Timing at the ports
 -------------------

@@ -52,3 +52,6 @@ Survivor Change                                                        Reason it
 
 Survivors 14, 97, 27 and 29 are not shown to be equivalent; they stay listed until a test catches them
 or a proof shows them equivalent.
+
+Run 012 returns to these survivors: tests now catch 14, 29 and 97, a proof shows 99 equivalent at the
+ports, and runs show why 9, 27, 90 and 101 survive.

@@ -25,5 +25,6 @@ Run Purpose                  Stage        WNS ps   TNS ns    Hold ps  Overflow  
 Records: ``001_channel_count.rst``, ``002_mutants.rst`` (bench only), ``003_place_four_channels.rst``,
 ``004_place_three_channels.rst``, ``005_channel_fences.rst``, ``006_clock_tree.rst``, ``007_global_route.rst``,
 ``008_signoff_rehearsal.rst``, ``009_full_pass.rst``, ``010_detailed_route.rst``,
-``011_first_signoff.rst`` (signoff's own timing on extracted parasitics; DRC is the router's count).
+``011_first_signoff.rst`` (signoff's own timing on extracted parasitics; DRC is the router's count),
+``012_survivors_and_faults.rst`` (bench only).
 (*) Hold with both corners loaded in the flow's session, not at FF alone.

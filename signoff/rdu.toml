@@ -88,3 +88,28 @@ names = [
   "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"
 ]
 reason = "no register has a writable bit above N-1 (bit 2 with three channels), so these write bits are ignored (doc/interface.rst, Register port)"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/queue_forwarding.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_clear_ingress.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_clear_head.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/row_index_pointer.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flush_in_flight.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/single_ingress.patch"
+fails = "bench"

@@ -6,6 +6,7 @@ module rdu_tb;
   localparam int DEPTH          = 8192;          // products per channel and run
   localparam int FILE_WORDS     = 20000;
   localparam int DRAIN_LIMIT    = 133;
+  localparam int CARRY_DRAIN    = 68;            // reference model, split row with a one-product carry
   localparam int PROGRESS_LIMIT = 3000;          // cycles without a transfer while work waits
   localparam int CYCLE_LIMIT    = 40000;
   localparam int REG_ACK_LIMIT  = 20;            // reg_clk cycles
@@ -694,6 +695,66 @@ module rdu_tb;
     check_flags(invalid, overflow);
   endtask
 
+  // PAIR SPLIT WITH A ONE-PRODUCT CARRY
+  // Seven rows of 8 and a row of 7 fill entries 0 to 62, and a row of 2 puts one product in entry 63 and
+  // one in the other buffer. The first buffer's drain ends on the carry load, the flush follows at once,
+  // and the reference model sums the split row 68 cycles after its last product. Each channel runs alone,
+  // so the merge adds no wait.
+  task automatic carry_drain();
+    int key;
+    int drain;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      wait_drained("traffic before the split row");
+      for (int row = 0; row < 7 + runtime_zero; row++)
+        push_row(channel, 8, cycle + 150, key);
+      push_row(channel, 7, cycle + 150, key);
+      push_row(channel, 2, cycle + 150, key);
+      wait_drained($sformatf("split row with a one-product carry on channel %0d", channel));
+      drain = row_sum_cycle[key] - row_end_cycle[key];
+      if (drain != CARRY_DRAIN)
+        fail($sformatf("split row with a one-product carry on channel %0d summed after %0d cycles, model %0d",
+                       channel, drain, CARRY_DRAIN));
+    end
+  endtask
+
+  // FLUSH WITH SUMS IN THE QUEUE
+  // A one-product row, a row of 17 from entry 1 and two rows of 3 with gaps keep the fill buffer's write
+  // port busy while the long row's last sums arrive, so they wait in the write-back queue. The gap that
+  // follows flushes the buffer, and the drain's first step loads entry 1 while its sum is still queued
+  // behind four others.
+  task automatic queued_flush();
+    int  times [24];
+    int  lengths [4];
+    int  start;
+    int  index;
+    int  row;
+    int  key;
+    real total;
+    real term;
+    times = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 20, 21, 23, 25, 26};
+    lengths = '{1, 17, 3, 3};
+    wait_drained("traffic before the queued flush");
+    start = cycle + 20;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      index = 0;
+      foreach (lengths[step]) begin
+        row = next_row[channel];
+        next_row[channel] = (row + 1) % 65536;
+        key = row_key(channel, row);
+        total = 0.0;
+        for (int position = 0; position < lengths[step] + runtime_zero; position++) begin
+          term = random_term();
+          total = total + term;
+          push_product(channel, key, start + times[index] - time_base, 16'(row), position == lengths[step] - 1,
+                       $realtobits(term));
+          index++;
+        end
+        add_row(key, $realtobits(total), lengths[step]);
+      end
+    end
+    wait_drained("rows flushed with sums in the queue");
+  endtask
+
   // WORKLOAD IDLE TAIL
   task automatic idle_tail();
     int start;
@@ -708,7 +769,8 @@ module rdu_tb;
   // SHORT CORE RESETS
   // Every pulse of rst_n spans one or two clk edges, which gives a synchronized reset of one or two
   // cycles. It lands while sums of the long row are still in the adder and the write-back queue, and
-  // none of that work may reach the rows sent after the reset.
+  // none of that work may reach the rows sent after the reset. A one-product row is offered in the
+  // first cycle after each release and must come out exact.
   task automatic short_resets();
     int first_index [CHANNELS];
     int first_edge;
@@ -718,7 +780,7 @@ module rdu_tb;
     int unsent [$];
 
     checked = sums_taken;
-    for (int offset = 26; offset < 40 + runtime_zero; offset++)
+    for (int offset = 8; offset < 40 + runtime_zero; offset++)
       for (int width = 1; width <= 2 + runtime_zero; width++) begin
 
         // fresh block
@@ -783,15 +845,16 @@ module rdu_tb;
 
         // rows after the reset
         for (int channel = 0; channel < CHANNELS; channel++) begin
-          push_row(channel, 24, cycle, key);
-          push_row(channel, 17, cycle, key);
+          push_row(channel, 1, cycle, key);
+          push_row(channel, 24, cycle + 16, key);
+          push_row(channel, 17, cycle + 16, key);
         end
         wait_drained($sformatf("rows after a short core reset at offset %0d", offset));
         for (int channel = 0; channel < CHANNELS; channel++)
           if (first_taken_cycle[channel] != first_ready_cycle[channel])
             fail($sformatf("channel %0d missed its first ready cycle after a short core reset", channel));
       end
-    $display("short core resets at offsets 26 to 39: %0d sums checked", sums_taken - checked);
+    $display("short core resets at offsets 8 to 39: %0d sums checked", sums_taken - checked);
   endtask
 
   // RESET THROUGH THE SCAN BYPASS
@@ -922,6 +985,20 @@ module rdu_tb;
     int          held_edges;
     int          ack_edge;
 
+    // one clear done before the reset
+    // A later clear must act on its own flags only, however many clears came before the reset.
+    @(posedge clk);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      push_pair(channel, 64'h7FF0_0000_0000_0000, 64'hFFF0_0000_0000_0000, 2, QUIET_NAN, cycle);
+    wait_drained("invalid rows before the register reset");
+    reg_poll(ADDR_INVALID, 32'h7, "INVALID before the register reset");
+    reg_write_word(ADDR_INVALID, 32'h1);
+    reg_poll(ADDR_INVALID, 32'h6, "INVALID after a clear before the register reset");
+    @(posedge clk);
+    push_pair(0, 64'h7FF0_0000_0000_0000, 64'hFFF0_0000_0000_0000, 2, QUIET_NAN, cycle);
+    wait_drained("invalid row after the clear");
+    reg_poll(ADDR_INVALID, 32'h7, "INVALID set again before the register reset");
+
     reg_write_word(ADDR_ENABLE, 32'h3);
     @(posedge clk);
     wait_cycles(4);
@@ -971,6 +1048,12 @@ module rdu_tb;
       fail("channel 2 not enabled after the register reset");
     ready_high_mask = '0;
     wait_drained("traffic across the register reset");
+
+    // flags kept, and a clear after the reset acts on its own flag
+    reg_poll(ADDR_INVALID, 32'h7, "INVALID after the register reset");
+    reg_write_word(ADDR_INVALID, 32'h2);
+    reg_poll(ADDR_INVALID, 32'h5, "INVALID after the first clear that follows the register reset");
+    reg_write_word(ADDR_INVALID, 32'h5);
     check_flags('0, '0);
   endtask
 
@@ -1305,6 +1388,10 @@ module rdu_tb;
       drain_burst(burst_channel, 70);
     if (test == "workload")
       idle_tail();
+    if (test == "worst_drain")
+      carry_drain();
+    if (test == "bubbles")
+      queued_flush();
 
     wait_cycles(4);
     reg_expect(ADDR_ID, ID_VALUE, "ID at the end");

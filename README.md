@@ -62,7 +62,8 @@ and `die_area_um2` of at most 32,477 is a goal of `signoff/rdu.toml`.
 | equivalence with the RTL | proved | equiv passes; rtl **fails**: 4,225 registers unpaired or unproved | [runs/011](runs/011_first_signoff.rst) |
 | scan | 17 chains shift clean | 17 chains, 42,294 bits, no error (final netlist); 6 scan ports without a port buffer | [runs/011](runs/011_first_signoff.rst) |
 | coverage | 90% lines and branches | 99.7% lines, 99.6% branches | [runs/011](runs/011_first_signoff.rst), and in CI |
-| mutants | 85% of 30, 70% of 20 control | 86.7% of all, 80% of control | [runs/011](runs/011_first_signoff.rst) |
+| mutants | 85% of 30, 70% of 20 control | 93.3% of all, 85% of control | [runs/012](runs/012_survivors_and_faults.rst) |
+| planted faults | every one caught | 5 of 6; no bench can catch the gate clear without its ingress term (proved) | [runs/012](runs/012_survivors_and_faults.rst) |
 
 Closed: the specification and review table, the reference model and its vectors, the RTL at three
 channels (frozen), the testbench with coverage and mutants in CI, the constraints by mode, the flow
@@ -74,7 +75,8 @@ four-state check, idle ratio, physical report), and the hand-off views target.
 Open, each a row of `signoff/pending`: a converged detailed route (then routing, DRC and LVS),
 register names that the rtl check can pair (synthesis already keeps flop names, but the unpacked
 arrays and the ID-word bits come out under other names), an ECO for the last setup and hold endpoints
-on the clean route, and the clock slew at TT. The scan ports have buffers of their own in the flow
+on the clean route, the clock slew at TT, and the planted fault that no bench can catch (the
+channel gate's clear without its ingress term). The scan ports have buffers of their own in the flow
 since commit e427967, tried through placement only, and the SRAM clock pins since c04bf85, tried
 through the clock tree only. The views of run 011 come from a layout with
 shorts and are not for hand-off.
@@ -106,5 +108,8 @@ signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 p
   LEF, netlist, SPEF and Liberty for the slow, typical and fast corners, each corner in a session of
   its own.
 - `python3 model/make_cases.py` regenerates the testbench vectors in `tests/cases/`.
+- `sby -d build/formal/idle_head -f tests/formal/idle_head.sby` and the same for `ingress_head.sby`,
+  from the repository root, prove that the channel gate's ingress term never decides its clear.
+  `tests/faults/` holds the patches that sign-off plants as faults.
 
 `build/` holds every generated result and is not part of the repository.
