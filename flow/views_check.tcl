@@ -16,7 +16,10 @@ proc warnings {script} {
 }
 
 # FILES
-set names {rdu_top.gds rdu_top.lef rdu_top.v rdu_top.sdc}
+set names {rdu_top.gds rdu_top.lef rdu_top.v rdu_top_pg.v README.txt}
+foreach mode $::env(VIEWS_MODES) {
+  lappend names rdu_top_$mode.sdc
+}
 foreach corner $corners {
   lappend names rdu_top_$corner.lib rdu_top_$corner.spef
 }
@@ -52,11 +55,67 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # CONSTRAINTS
-foreach line [warnings {read_sdc $views/rdu_top.sdc}] {
-  fail "rdu_top.sdc: $line"
+# The modes are read one after the other. Nothing is timed afterwards, so the
+# constraints that the later modes replace do no harm.
+foreach mode $::env(VIEWS_MODES) {
+  foreach line [warnings {read_sdc $views/rdu_top_$mode.sdc}] {
+    fail "rdu_top_$mode.sdc: $line"
+  }
+  set clocks [lmap clock [all_clocks] {get_name $clock}]
+  if {![llength $clocks]} {
+    fail "rdu_top_$mode.sdc defines no clock"
+  }
+  puts "Constraints $mode: clocks $clocks"
 }
-if {![llength [all_clocks]]} {
-  fail "rdu_top.sdc defines no clock"
+
+# PORT BUDGETS
+# Every port but the clocks has the budget of its interface, in ps, counted
+# from its clock. Shift gives every port half the shift period.
+proc budget {mode port} {
+  if {$mode eq "shift"} {
+    set delay 5000
+  } elseif {[regexp {^(prod_|res_|rst_n$|scan_en$|scan_mode$|scan_(in|out)\[([0-9]|1[0-5])\]$)} $port]} {
+    set delay [expr {[string match prod_* $port] ? 445 : 555}]
+  } else {
+    set delay 5000
+  }
+  set clock [expr {[regexp {^(reg_|scan_(in|out)\[16\]$)} $port] ? "reg_clk" : "clk"}]
+  return [list $clock $delay]
+}
+
+foreach mode $::env(VIEWS_MODES) {
+  set source [open $views/rdu_top_$mode.sdc]
+  set found {}
+  foreach line [split [read $source] \n] {
+    if {![regexp {^set_(input|output)_delay\s} $line]} continue
+    if {![regexp {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{(\S+)\}\] -(min|max) .*\[get_ports \{([^\}]+)\}\]$} \
+        $line -> direction delay clock side port]} {
+      fail "rdu_top_$mode.sdc: unparsed port delay: $line"
+      continue
+    }
+    dict set found $port $side [list $clock [expr {round($delay)}]]
+  }
+  close $source
+  set wrong 0
+  foreach port $ports {
+    if {$port in {clk reg_clk}} continue
+    lassign [budget $mode $port] clock delay
+    if {![dict exists $found $port max] || ![dict exists $found $port min]} {
+      set problem "has no budget"
+    } elseif {[dict get $found $port max] ne [list $clock $delay] || [lindex [dict get $found $port min] 1] != 0} {
+      set problem "has [dict get $found $port max] (min [dict get $found $port min]), not $clock $delay"
+    } else {
+      continue
+    }
+    incr wrong
+    if {$wrong <= 5} {
+      fail "rdu_top_$mode.sdc: port $port $problem"
+    }
+  }
+  if {$wrong > 5} {
+    fail "rdu_top_$mode.sdc: [expr {$wrong - 5}] more ports off their budgets"
+  }
+  puts "Budgets $mode: [dict size $found] ports, $wrong off the specification"
 }
 
 # ABSTRACT

@@ -104,9 +104,13 @@ signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 p
   `signoff run --record signoff/rdu.toml` and then the project's own scripts (`scripts/own_checks.mk`:
   scan flush, four-state check, idle ratio, physical report). Run 011 ran the same steps one by one
   on a clean clone, with the router on 14 threads: 2 h 40 min to GDS and 52 minutes for the sign-off run.
-- `make views` writes the hand-off views into `build/views/` from the final database: GDS, abstract
-  LEF, netlist, SPEF and Liberty for the slow, typical and fast corners, each corner in a session of
-  its own.
+- `make views` writes the hand-off views into `build/views/` from the final database and the
+  sign-off extraction: GDS, abstract LEF, netlists with and without supplies, SDC for func and shift,
+  SPEF and Liberty at SS, TT and FF, and a `README.txt` for the integrator. It then checks them: the
+  GDS read back by KLayout against the netlist, the abstract against the database (pin edges, layers,
+  outline), and each Liberty model against the block's own timing at its corner on a few port arcs.
+  `make views-spoil VIEWS_SPOIL=NAME` runs one of these checks on a spoiled copy of the views, and
+  must fail (the names are in `scripts/views_spoil.py`).
 - `python3 model/make_cases.py` regenerates the testbench vectors in `tests/cases/`.
 - `sby -d build/formal/idle_head -f tests/formal/idle_head.sby` and the same for `ingress_head.sby`,
   from the repository root, prove that the channel gate's ingress term never decides its clear.
