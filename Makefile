@@ -3,7 +3,10 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 WORK_HOME := $(PROJECT_DIR)/build/flow
 STAGE_DIR = $(WORK_HOME)/results/asap7/rdu_top/base
 PYTHON_EXE ?= python3
-NUM_CORES ?= 6
+# Pinned thread counts: a run repeats exactly only at the same counts.
+# The flow's stages use NUM_CORES; the detailed router has its own
+# (ROUTE_THREADS in flow/config.mk).
+NUM_CORES ?= 14
 
 # The platform overwrites DONT_USE_CELLS, so the list is given on the command
 # line. DFFHQx4 has no scan twin.
@@ -83,6 +86,9 @@ ECO_DIR = $(PROJECT_DIR)/build/eco
 ECO_START = $(STAGE_DIR)/5_3_fillcell
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
+# The extraction runs its three corners beside each other; seven jobs keep
+# its memory well inside the machine's.
+ECO_JOBS ?= 7
 
 .PHONY: eco
 eco: $(STAGE_DIR)/5_4_eco.odb
@@ -91,7 +97,7 @@ $(STAGE_DIR)/5_4_eco.odb: $(ECO_START).odb $(PROJECT_DIR)/flow/eco.tcl $(PROJECT
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_DIR)
 	cd $(PROJECT_DIR) && signoff run signoff/rdu.toml --only parasitics -D layout=$(ECO_START) \
-		--out $(ECO_DIR)/extract -j $(NUM_CORES) > $(ECO_DIR)/extract.log 2>&1 || { tail -n 20 $(ECO_DIR)/extract.log; exit 1; }
+		--out $(ECO_DIR)/extract -j $(ECO_JOBS) > $(ECO_DIR)/extract.log 2>&1 || { tail -n 20 $(ECO_DIR)/extract.log; exit 1; }
 	$(ORFS) $(LATE_CORNERS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_START_ODB=$(ECO_START).odb ECO_SPEF_DIR=$(ECO_DIR)/extract/parasitics ECO_RESULT_ODB=$@.partial \
 		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
