@@ -47,7 +47,7 @@ foreach line $lines {
 }
 close $lef
 file delete covered.lef
-utl::info FLW 970 "Abstract: [llength [$block getBTerms]] pins, obstructions on $dropped layers above $::env(MAX_ROUTING_LAYER) left out."
+utl::info FLW 1001 "Abstract: [llength [$block getBTerms]] pins, obstructions on $dropped layers above $::env(MAX_ROUTING_LAYER) left out."
 
 # NETLIST
 # Taps, fillers and decaps carry no signal pin and are left out.
@@ -76,7 +76,7 @@ if {$::env(VIEWS_PARASITICS) eq "signoff"} {
   }
   source $::env(SET_RC_TCL)
   estimate_parasitics -global_routing -spef_file rdu_top.spef
-  utl::warn FLW 971 "Parasitics are global-route estimates, not extracted."
+  utl::warn FLW 1002 "Parasitics are global-route estimates, not extracted."
 } elseif {$::env(VIEWS_PARASITICS) eq "extract"} {
   set unrouted 0
   foreach net [$block getNets] {
@@ -87,12 +87,12 @@ if {$::env(VIEWS_PARASITICS) eq "signoff"} {
     }
   }
   if {$unrouted} {
-    utl::error FLW 972 "$unrouted nets have no detailed route, so there is nothing to extract."
+    utl::error FLW 1003 "$unrouted nets have no detailed route, so there is nothing to extract."
   }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef rdu_top.spef
   file delete rdu_top.totCap
 } else {
-  utl::error FLW 973 "VIEWS_PARASITICS is '$::env(VIEWS_PARASITICS)', not signoff, extract or estimate."
+  utl::error FLW 1004 "VIEWS_PARASITICS is '$::env(VIEWS_PARASITICS)', not signoff, extract or estimate."
 }

@@ -21,7 +21,7 @@ set kept {}
 foreach line [split [read $source] \n] {
   if {[regexp {^\s*set_driving_cell\s} $line]} {
     if {[string index $line end] eq "\\"} {
-      utl::error FLW 974 "A set_driving_cell command spans lines in $::env(VIEWS_SDC)."
+      utl::error FLW 1005 "A set_driving_cell command spans lines in $::env(VIEWS_SDC)."
     }
   } else {
     lappend kept $line
@@ -29,7 +29,7 @@ foreach line [split [read $source] \n] {
 }
 close $source
 if {[string match *set_driving_cell* [join $kept \n]]} {
-  utl::error FLW 975 "$::env(VIEWS_SDC) sets a driving cell in a way the copy can't leave out."
+  utl::error FLW 1006 "$::env(VIEWS_SDC) sets a driving cell in a way the copy can't leave out."
 }
 set name [file rootname [file tail $::env(VIEWS_SDC)]]
 set copy [open $out/${name}_no_drivers.sdc w]

@@ -11,7 +11,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set share [expr {100.0 * $slvt / $cells}]
-utl::info FLW 935 [format "SLVT: %d of %d cells, %.1f%%." $slvt $cells $share]
+utl::info FLW 1007 [format "SLVT: %d of %d cells, %.1f%%." $slvt $cells $share]
 if {$share > $::env(SLVT_LIMIT)} {
-  utl::error FLW 936 [format "SLVT share %.1f%% is over the limit of %s%%." $share $::env(SLVT_LIMIT)]
+  utl::error FLW 1008 [format "SLVT share %.1f%% is over the limit of %s%%." $share $::env(SLVT_LIMIT)]
 }
