@@ -94,10 +94,12 @@ reason = "no register has a writable bit above N-1 (bit 2 with three channels), 
 patch = "tests/faults/queue_forwarding.patch"
 fails = "bench"
 
-[[fault]]
-patch = "tests/faults/gate_clear_ingress.patch"
-fails = "bench"
-
+# tests/faults/gate_clear_ingress.patch (the gate's clear without its ingress-empty
+# term) is not an entry: it changes no behaviour. The schedule's idle term is never
+# true while a product waits at the ingress head, and an ingress without a head
+# entry is empty (tests/formal/idle_head.sby and ingress_head.sby, proved by PDR
+# and k-induction; runs/012_survivors_and_faults.rst), so no check can catch it.
+# The hazard itself is planted as gate_clear_head below, which removes both guards.
 [[fault]]
 patch = "tests/faults/gate_clear_head.patch"
 fails = "bench"
