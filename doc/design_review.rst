@@ -173,9 +173,11 @@ on it. The table gives the finding that each fault answers and the run that catc
    * - ``gate_clear_ingress``
      - R2-2
      - The gate's clear condition loses its ingress-empty term.
-     - Not caught. The schedule's idle term is never true while a product waits at the ingress head,
-       and an ingress without a head entry is empty, so the term never decides the clear. Both are
-       proved in ``tests/formal/`` (see the record of run 012).
+     - Not caught, and no check can catch it: the schedule's idle term is never true while a product
+       waits at the ingress head, and an ingress without a head entry is empty, so the term never
+       decides the clear. Both are proved in ``tests/formal/`` (see the record of run 012). Since the
+       change alters no behaviour it is not a ``[[fault]]`` entry of ``signoff/rdu.toml``; the hazard
+       is planted as ``gate_clear_head``.
    * - ``gate_clear_head``
      - R2-2
      - The gate clears with a product in the ingress: the ingress-empty term is removed and the

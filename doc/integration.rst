@@ -1,11 +1,12 @@
 Moorhen-RDU integration notes
 =============================
 
-Moorhen-RDU is a flat hard macro of 152.879 um by 212.431 um (32,476 um2) on ASAP7, one slice of the
+Moorhen-RDU is a flat hard macro of 152.187 um by 211.462 um (32,182 um2) on ASAP7, one slice of the
 chip's 32, built for 900 MHz on ``clk``. These notes say what the level above must provide and what
 it can rely on. Ports and registers are specified in ``doc/interface.rst``, the schedule and budgets
-in ``doc/plan.rst``. Figures name the run that gave them. Run 013 is the layout these notes were
-written against, and where it is not signed off the README says so.
+in ``doc/plan.rst``. Figures name the run that gave them. Run 015 (``runs/015_release_signoff.rst``, layout of commit
+50ea285) is the layout these notes were written against. It is not signed off: the README lists its
+two misses.
 
 Views
 -----
@@ -43,7 +44,10 @@ Clocks
   needs no relation between them.
 - The block's own insertion delay from the pin to its registers is part of its port budgets. The chip
   tree must deliver the pin edge of every slice at the same time within the chip's own skew budget.
-  The block's figures are in the README's target table.
+  In run 015 the mean arrival at the port registers of ``clk`` is 417.5 ps at SS, 309.7 ps at TT and
+  249.0 ps at FF, with every port register within 49.8 ps of it at SS; the channel registers see 403 to
+  509 ps at SS, and ``reg_clk``'s registers 114 to 127 ps (sign-off's clocks check and
+  ``scripts/physical_report.py``).
 
 Resets
 ------
@@ -82,7 +86,9 @@ Scan
 ----
 
 The block has 17 scan chains, 16 on ``clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one on
-``reg_clk`` (``scan_in[16]`` to ``scan_out[16]``). Each chain's flops share one clock gate group, so
+``reg_clk`` (``scan_in[16]`` to ``scan_out[16]``). In run 015 the ``clk`` chains hold 1,200 flops each
+but one of 1,199, and the ``reg_clk`` chain 26: 19,225 flops, and 42,247 bits shifted through without
+an error in the flush simulation of the final netlist (``scripts/scan_flush.py``). Each chain's flops share one clock gate group, so
 a chain never crosses between a gated and a free-running clock. Every scan port has a buffer of its
 own at the pin.
 
@@ -119,9 +125,10 @@ The supply pins are the block's M9 straps (VDD and VSS, 1.6 um wide on a 21.6 um
 grid must land. Below them lie M8 straps on the same pitch, M7 links under the M9 straps, M5 and M6
 straps at 5.4 um and M1/M2 followpins. Each SRAM has M5 straps over its M4 supply rails.
 
-The static IR drop of the block alone, from its M9 pins, is given in the README's target table. The
+The static IR drop of the block alone, from its M9 pins, is 1.86% on VDD and 1.82% on VSS in run 015
+(sign-off's ir check at the workload's power, with the SRAMs at 1.5 mW each, so an estimate). The
 requirement of 3% per rail covers the whole path from the chip's bumps to the cells, so the chip grid
-must keep its own drop to the block's M9 pins within 3% minus the block's figure.
+must keep its own drop to the block's M9 pins within 3% minus the block's figure, about 1.1%.
 
 Placement
 ---------

@@ -313,6 +313,39 @@ Timing closure
 - The adder loop (the result register through the bypass select into the first stage's exponent
   compare and swap) is reported in every channel by ``scripts/physical_report.py``, with its skew.
 
+Run 015's layout (commit 50ea285, sign-off's extraction) gives the loop, at SS:
+
+======= ============= ================================ ============== ===========
+Channel Setup slack   Launch and capture arrival       Skew           Hold at FF
+======= ============= ================================ ============== ===========
+0       +323.4 ps     463.4 ps, 460.9 ps               -2.5 ps        +15.8 ps
+1       +321.9 ps     458.4 ps, 455.2 ps               -3.1 ps        +13.3 ps
+2       +259.5 ps     438.4 ps, 452.5 ps               +14.1 ps       +21.6 ps
+======= ============= ================================ ============== ===========
+
+Skew is the capture register's clock arrival less the launch register's; the arrivals are those of the
+worst setup path's own registers. The loop's result and first-stage registers lie under the same
+channel gate, and the loop leaves at least 259 ps at SS, so it sets no target on the tree: it would
+still meet with some 250 ps of skew against it, and with 5% of derate on each side it would take an
+insertion of several nanoseconds to use up that slack. The binding paths are elsewhere, and they set
+the tree's targets:
+
+- **Free-running to gated.** The worst setup path (+12.3 ps at SS) runs from an ingress register on the
+  free-running tree (clock at 474.2 ps, derated late) to the schedule's ``issue_row`` under the channel
+  gate (396.6 ps, derated early), 961 ps of logic with 77.6 ps of skew against it. The gated channel
+  trees must therefore not arrive more than about 90 ps earlier at SS than the free-running tree at the
+  ingress, and the two share no buffer below the level-1 nets of ``clk``, so no reconvergence pessimism
+  is recovered on these paths.
+- **Intra-channel skew.** 68.7 to 98.1 ps at SS (37 to 56 ps at FF) over 6,203 registers a channel, with
+  402 to 509 ps of insertion; the SRAM clock pins 8 to 16 ps apart, 20 to 41 ps after their channel's
+  mean. Hold at FF (+5.2 ps, skid to merge) is the figure this skew costs most; at most 100 ps at SS
+  and 60 ps at FF is the target.
+- **Port registers.** Every register at a port must lie within signoff's allowance of the mean clock
+  arrival of the port registers (the ``clocks`` check, passed in run 015).
+- **Insertion.** At most about 500 ps at SS from the ``clk`` pin to any register or SRAM clock pin. The
+  free-running and gated trees share only the level-1 nets, so 5% of derate on each side of some
+  450 ps of unshared tree already costs about 45 ps on the free-running to gated paths above.
+
 Floorplan
 ---------
 
@@ -338,7 +371,9 @@ needs 16,756.7 / 0.54 = 31,031 um2 of core. At a height of 1.4 times the width t
 208.4 um, which the row and site grid rounds to 148.82 um by 208.17 um (30,980.7 um2, 54.1%). A 2 um
 margin on every side, on the same grid, gives a die of 152.879 um by 212.431 um, or 32,476 um2
 (``IFP-0100`` to ``IFP-0104`` in the floorplan log). Since RTL freeze this die area is a goal of the
-sign-off configuration.
+sign-off configuration. The die is not fixed in the flow but follows from the netlist by the same rule:
+the synthesis of 628dcc7 gives 102,777 instances with 16,601.5 um2 at the floorplan, and so a die of
+152.187 um by 211.462 um (32,182 um2, run 015's floorplan log), within the goal.
 
 Size
 ----

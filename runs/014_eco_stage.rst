@@ -26,7 +26,7 @@ filler cells (``5_3_fillcell.odb``), before the finish stage:
 - It lists the hold cells on the hundred worst setup paths with their delay (``FLW-0974``), and
   writes ``5_4_eco.odb``, which then stands in for the routed database of the finish stage.
 
-The routing branch for hold cells was not needed in either run below, so it has not yet been run.
+The routing branch for hold cells was not needed in any run below, so it has not yet been run.
 
 Results
 -------
@@ -39,9 +39,11 @@ Database                               Setup before  Setup after   Hold before  
 ====================================== ============= ============= ============= =============
 run 011, routed (route capped, trial)  -18.4 ps (14) +9.2 ps       -2.4 ps (5)   +5.4 ps
 run 013, routed (converged)            -2.3 ps (1)   +19.9 ps      +1.5 ps       +5.1 ps
+run 015, routed (converged, release)   -1.4 ps (1)   +12.3 ps      +2.9 ps       +5.2 ps
 ====================================== ============= ============= ============= =============
 
-On run 011 the script swapped 206 cells for setup and 35 for hold; on run 013, 18 and 18. SLVT rose
+On run 011 the script swapped 206 cells for setup and 35 for hold; on run 013, 18 and 18; on run
+015, 31 and 7. SLVT rose
 from 0.60% to 0.71% of the cells on run 011 and stands at 0.52% on run 013. No hold cell was added.
 The trial on run 011 ran with the detailed-route step of the hold-cell branch cut out, since that
 layout was not to be finished.

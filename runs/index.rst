@@ -20,11 +20,16 @@ Run Purpose                  Stage        WNS ps   TNS ns    Hold ps  Overflow  
 010 windows, first route     detail route n/a      n/a       n/a      n/a       n/a   n/a       98084ae
 010 tree BUFx4 to BUFx12f    global route +0.2     0.000     +10.0*   0         n/a   n/a       aecc514
 011 first whole sign-off     detail route -18.4    -0.091    -2.4     0         4,053 16,104    d4c9ae6
+013 converged route          detail route -2.3*    n/a       +1.5*    0         0     n/a       see rec
+014 ECO stage on run 013     ECO          +19.9*    0.000     +5.1*    n/a       0     n/a       1d0898f
+015 release run              sign-off     +12.3     0.000     +5.2     0         0     15,930    50ea285
 === ======================== ============ ======== ========= ======== ========= ===== ========= =======
 
 Records: ``001_channel_count.rst``, ``002_mutants.rst`` (bench only), ``003_place_four_channels.rst``,
 ``004_place_three_channels.rst``, ``005_channel_fences.rst``, ``006_clock_tree.rst``, ``007_global_route.rst``,
 ``008_signoff_rehearsal.rst``, ``009_full_pass.rst``, ``010_detailed_route.rst``,
 ``011_first_signoff.rst`` (signoff's own timing on extracted parasitics; DRC is the router's count),
-``012_survivors_and_faults.rst`` (bench only).
-(*) Hold with both corners loaded in the flow's session, not at FF alone.
+``012_survivors_and_faults.rst`` (bench only), ``013_converged_route.rst``, ``014_eco_stage.rst``
+(ECO script's figures on sign-off's extraction, worst of SS and FF), ``015_release_signoff.rst``.
+(*) Hold with both corners loaded in the flow's session, not at FF alone; for 013 and 014, the ECO
+script's reading of sign-off's extraction, worst of SS and FF.

@@ -6,80 +6,94 @@ rows of any length to one sum each, without stalling, with one eight-stage adder
 buffers in the single-adder, two-buffer interleave of Zhuo and Prasanna ("High-Performance and
 Area-Efficient Reduction Circuits on FPGAs", Section 3). A round-robin merge sends the sums out through
 one result port, and a register port on its own 100 MHz clock holds enables and status. The block is
-built flat on ASAP7 at 900 MHz.
+built flat on ASAP7 at 900 MHz, 152.187 um by 211.462 um.
 
-![Routed layout with the router's markers](runs/run011_routed.png)
+<img src="runs/run015_routed.png" alt="Routed layout of run 015" width="260">
 
-The routed layout of run 011, drawn by `scripts/layout_picture.py` from its DEF: channels 0, 1 and 2
-in orange, blue and green, SRAMs in black, shared logic and clock-tree and hold buffers in grey, fill
-in light grey, and in red the 4,053 violations that the detailed router left when this pass stopped it
-after its third iteration. They lie over the whole core.
+The routed layout of run 015, drawn by `scripts/layout_picture.py` from its DEF: channels 0, 1 and 2
+in orange, blue and green, SRAMs in black, shared logic, clock-tree and hold buffers in grey, fill in
+light grey.
 
 The ports and registers are specified in [doc/interface.rst](doc/interface.rst), the schedule, clocking,
-floorplan and budgets in [doc/plan.rst](doc/plan.rst), and the design review with the test for each
-finding in [doc/design_review.rst](doc/design_review.rst).
+floorplan, budgets and timing closure in [doc/plan.rst](doc/plan.rst), the design review with the test
+for each finding in [doc/design_review.rst](doc/design_review.rst), what the level above must do in
+[doc/integration.rst](doc/integration.rst), and the release and its views in
+[doc/release.rst](doc/release.rst).
 
 ## Status
 
-The block is **not signed off**. Run 011 took a clean checkout from synthesis to GDS with the committed
-flow and ran the whole sign-off on it, both modes at SS, TT and FF, and the project's own scripts. The
-detailed route was stopped after its third iteration with 4,053 violations (`flow/config.mk`: the whole
-route had been estimated at 4 to 6 hours), so the layout has shorts, and routing, DRC and LVS fail.
-Every miss of that run stands in `signoff/pending` with its figure. Besides the unfinished route they
-are: the rtl check, which cannot pair the registers that synthesis renamed (the flattened memories and
-the ID-word bits; gatesim passes on the same netlist); setup at SS (-18.4 ps on 14 endpoints) and hold at
-FF (-2.4 ps on 5 SRAM write-data endpoints) after detailed routing; clock slew at TT on 38 pins (78.6 ps
-against 60); and six scan ports without a port buffer. The shift mode's reset paths that the first run
-also failed were a constraint error: `constraints/shift.sdc` now holds both resets high, as the tester
-does while it shifts. A second sign-off run on the same layout, with those constraints and the pending
-list, ended SIGNOFF OPEN: 20 checks passed and every failed item is a pending row. The figures below
-come from run 011 (layout of commit d4c9ae6, sign-off constraints of de0bf00, `runs/signoff.csv`).
+The block is **not signed off**. Run 015 is the release run: one `make signoff` on a clean clone of
+commit 50ea285 with an empty build folder, which built the layout to GDS (converged detailed route, the
+ECO stage), ran the whole sign-off and the project's own scripts, and wrote the views
+([runs/015](runs/015_release_signoff.rst)). The sign-off run ended **SIGNOFF FAIL** on two checks, with
+every other check passed or N/A with its reason:
+
+- **rtl**: 112 of 19,286 registers unproved in the adders of channels 0 and 2, all behind one flop that
+  synthesis named after an alias of its output (`shifted_out_mask[31]` for the RTL's
+  `stage2_alignment_shift[5]`, which is the same bit). equiv and gatesim pass.
+- **electrical**: slew over the 320 ps limit on 78 pins at SS (355.0 ps worst), 62 at TT and 77 at FF,
+  on five nets: one high-fanout net of channel 0's schedule and four long nets driven by scan flops.
+  The flow repairs slew on estimates only, and nothing after the route repairs it.
+
+Both stand in `signoff/pending` with their figures; the fixes (flop naming in synthesis, slew repair on
+the extracted route) need a new synthesis or a routed ECO, and a new release run. Routing, DRC, LVS,
+setup and hold in both modes at every corner, clock slew and skew, IR drop and the planted faults
+all pass. The figures below are run 015's, from the layout of commit 50ea285, unless the row names
+another run; the run's main figures are in `runs/signoff.csv`.
 
 RTL freeze: the RTL is frozen at commit dba1257 (`rtl/`, unchanged since). A later RTL change needs a
-reason from a report, a review or a failing test, recorded in `runs/`. The die outline of 152.879 um by
-212.431 um (32,476 um2) follows from 54% starting utilization, derived in the plan's Floorplan section,
-and `die_area_um2` of at most 32,477 is a goal of `signoff/rdu.toml`.
+reason from a report, a review or a failing test, recorded in `runs/`. The die outline follows from 54%
+starting utilization of the synthesised netlist (the plan's Floorplan section): 152.879 um by 212.431 um
+(32,476 um2) at RTL freeze, and 152.187 um by 211.462 um (32,182 um2) since synthesis keeps every
+register's name (628dcc7, 102,771 cells). `die_area_um2` of at most 32,477 is a locked goal.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.111 ns, slack >= 0 | **-18.4 ps** in signoff's timing (14 endpoints, 0.091 ns in all); +0.2 ps at global route in the flow's session | [runs/011](runs/011_first_signoff.rst) |
-| hold, func at FF | slack >= 0 | **-2.4 ps** (5 SRAM write-data endpoints); +7.0 ps at SS | [runs/011](runs/011_first_signoff.rst) |
-| shift mode at 100 MHz | slack >= 0 | setup met; hold **-2.4 ps** at FF on the same 5 endpoints (second run, shift constraints of de0bf00) | [runs/011](runs/011_first_signoff.rst) |
-| channel trees, insertion and skew at SS | as small as the loop allows | 404 to 494 ps, skew 66 to 89 ps (extracted, `scripts/physical_report.py`) | [runs/011](runs/011_first_signoff.rst) |
-| port registers against the mean arrival | signoff's allowance, 55.6 ps | 43.6 ps at SS (signoff's port-skew item, passed) | [runs/011](runs/011_first_signoff.rst) |
-| clock slew | at most 60 ps at TT | **78.6 ps** on 38 of 19,261 clock pins | [runs/011](runs/011_first_signoff.rst) |
-| throughput, lowest channel | 1000 products per kcycle | 1000 | [runs/011](runs/011_first_signoff.rst) |
-| drain latency, last product to last sum | at most 133 cycles | 124 in the workload, 125 worst | [runs/011](runs/011_first_signoff.rst) |
-| cells | planned about 50,000, ceiling 100,000 (x1.5 at synthesis) | 105,043 at synthesis, 93,896 logic cells (signoff size passes); 107,326 placed | [runs/011](runs/011_first_signoff.rst) |
-| die area | at most 32,477 um2 | 32,476 um2 | [runs/011](runs/011_first_signoff.rst) |
-| utilization | 54% at the floorplan | 56.9% after routing | [runs/011](runs/011_first_signoff.rst) |
-| SLVT share | at most 25% of cells | 0.60% (640 of 107,326) | [runs/011](runs/011_first_signoff.rst) |
-| static IR drop | at most 3% per rail | 1.76% VDD, 1.71% VSS | [runs/011](runs/011_first_signoff.rst) |
-| power | recorded | 52.73 mW in the workload at TT, 29.4 mW of it in the SRAMs | [runs/011](runs/011_first_signoff.rst) |
-| idle power ratio | at most 15% | 1.21% at TT (`scripts/idle_ratio.py`) | [runs/011](runs/011_first_signoff.rst) |
-| detailed route | converged, no violations | **4,053** violations, stopped after the third iteration | [runs/011](runs/011_first_signoff.rst) |
-| DRC, LVS | clean | **fail**: 63 judged DRC markers in 71 of 352 windows; 124 LVS shorts | [runs/011](runs/011_first_signoff.rst) |
-| equivalence with the RTL | proved | equiv passes; rtl **fails**: 4,225 registers unpaired or unproved | [runs/011](runs/011_first_signoff.rst) |
-| scan | 17 chains shift clean | 17 chains, 42,294 bits, no error (final netlist); 6 scan ports without a port buffer | [runs/011](runs/011_first_signoff.rst) |
-| coverage | 90% lines and branches | 99.7% lines, 99.6% branches | [runs/011](runs/011_first_signoff.rst), and in CI |
-| mutants | 85% of 30, 70% of 20 control | 93.3% of all, 85% of control | [runs/012](runs/012_survivors_and_faults.rst) |
-| planted faults | every one caught | 5 of 6; no bench can catch the gate clear without its ingress term (proved) | [runs/012](runs/012_survivors_and_faults.rst) |
+| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | +12.3 ps (func) in signoff's timing on extracted parasitics | [runs/015](runs/015_release_signoff.rst) |
+| hold, func | slack >= 0 at every corner | +5.2 ps at FF, +9.9 at TT, +21.0 at SS | [runs/015](runs/015_release_signoff.rst) |
+| shift mode at 100 MHz | slack >= 0 | setup +4,409.5 ps at SS, hold +5.2 ps at FF | [runs/015](runs/015_release_signoff.rst) |
+| adder loop, setup at SS (result register through the operand select into the first stage) | slack >= 0 | +323.4, +321.9 and +259.5 ps in channels 0, 1 and 2, skew -2.5, -3.1 and +14.1 ps; hold at FF +15.8, +13.3, +21.6 ps (`scripts/physical_report.py`) | [runs/015](runs/015_release_signoff.rst) |
+| channel trees, insertion and skew at SS | as small as the binding paths allow (plan, Timing closure) | 403 to 509 ps, skew 68.7 to 98.1 ps; free-running registers 460 to 494 ps | [runs/015](runs/015_release_signoff.rst) |
+| clock slew | at most 60 ps at TT | 47.2 ps at TT on the worst of 19,760 clock pins (`scripts/physical_report.py`); the clocks check passes | [runs/015](runs/015_release_signoff.rst) |
+| port registers against the mean arrival | signoff's allowance | 49.8 ps at SS against 55.6 ps (5% of the period), 0 of 628 port registers over (signoff's clocks check) | [runs/015](runs/015_release_signoff.rst) |
+| data slew | at most 320 ps (Liberty) | **355.0 ps** at SS, 365.2 at TT, 388.5 at FF, on 78, 62 and 77 pins of five nets | [runs/015](runs/015_release_signoff.rst) |
+| throughput, lowest channel | 1000 products per kcycle | 1000 | [runs/015](runs/015_release_signoff.rst) |
+| drain latency, last product to last sum | at most 133 cycles | 124 in the workload | [runs/015](runs/015_release_signoff.rst) |
+| cells | planned about 50,000, ceiling 100,000 (x1.5 at synthesis) | 104,956 placed cells with taps, clock and hold buffers (`scripts/physical_report.py`); 102,771 cells at synthesis (size passes) | [runs/015](runs/015_release_signoff.rst) |
+| die area | at most 32,477 um2 | 32,182 um2 (152.187 x 211.462 um) | [runs/015](runs/015_release_signoff.rst) |
+| utilization | 54% at the floorplan | 56.9% of the core after routing | [runs/015](runs/015_release_signoff.rst) |
+| SLVT share | at most 25% of cells | 0.51% (540 of 104,956) | [runs/015](runs/015_release_signoff.rst) |
+| static IR drop | at most 3% per rail | 1.86% VDD, 1.82% VSS, from the M9 pins (*estimate*: SRAMs at 1.5 mW each) | [runs/015](runs/015_release_signoff.rst) |
+| power | recorded | 52.94 mW in signoff's workload at TT (*estimate*: the SRAMs at 1.5 mW each); 65.23 mW in the idle-ratio script's sustained window, 29.83 mW of it in the SRAMs | [runs/015](runs/015_release_signoff.rst) |
+| idle power ratio | at most 15% | 1.33% at TT: standard cells 0.469 mW idle against 35.40 mW sustained (`scripts/idle_ratio.py`, extracted parasitics, final netlist's activity) | [runs/015](runs/015_release_signoff.rst) |
+| detailed route | converged, no violations | 0 violations after 5 iterations (39,694, 6,197, 4,690, 116, 0), 3 h 7 min on 14 threads, 40.7 GB | [runs/015](runs/015_release_signoff.rst) |
+| DRC, LVS | clean | DRC passes (the deck on 71 of 352 windows, stock-block rules not judged); LVS passes (metal and vias traced, no device extraction in the kit) | [runs/015](runs/015_release_signoff.rst) |
+| equivalence with the RTL | proved | equiv passes; rtl **fails**: 112 of 19,286 registers unproved behind one misnamed flop in channels 0 and 2 | [runs/015](runs/015_release_signoff.rst) |
+| scan | 17 chains shift clean | 17 chains (15 of 1,200, one of 1,199, one of 26), 42,247 bits, no error; every scan port buffered (electrical's port-buffer item passes) | [runs/015](runs/015_release_signoff.rst) |
+| no unknown control output after reset | none | 501 samples, none unknown (`scripts/xcheck.py`) | [runs/015](runs/015_release_signoff.rst) |
+| coverage | 90% lines and branches | passes; 99.7% lines, 99.6% branches in run 012 | [runs/015](runs/015_release_signoff.rst), [runs/012](runs/012_survivors_and_faults.rst) |
+| mutants | 85% of 30, 70% of 20 control | passes; 93.3% of all, 85% of control in run 012 | [runs/015](runs/015_release_signoff.rst), [runs/012](runs/012_survivors_and_faults.rst) |
+| planted faults | every one caught | 5 of 5 caught (the sixth patch, the gate clear without its ingress term, is proved to change no behaviour and is not a fault entry; runs/012 and doc/design_review.rst) | [runs/015](runs/015_release_signoff.rst) |
+
+Figures marked *estimate* rest on the SRAM's Liberty view, which the kit gives at the typical corner
+only: sign-off times the SRAM pins at SS and FF from that view with a 10% derate, and the power
+configuration counts 1.5 mW for each SRAM. Every path into or out of an SRAM is timed that way.
 
 Closed: the specification and review table, the reference model and its vectors, the RTL at three
-channels (frozen), the testbench with coverage and mutants in CI, the constraints by mode, the flow
-from a clean checkout to GDS with scan chains kept within clock groups, a clock tree of BUFx4 to
-BUFx12f, hold repair with delay cells, the sign-off configuration, a whole sign-off run on a routed
-layout with every miss in `signoff/pending`, the own scripts on the final netlist (scan flush,
-four-state check, idle ratio, physical report), and the hand-off views target.
+channels (frozen), the testbench with coverage and mutants in CI and five planted faults, the
+constraints by mode, the flow from a clean checkout to GDS with a converged detailed route (no
+iteration cap, antenna check after it) and a scripted ECO stage on sign-off's own extraction, the
+register names of the arrays (the rtl check had 4,225 unproved registers in run 011), clock slew at
+TT, port buffers on every scan port, setup and hold after routing in both modes at every corner,
+routing, DRC and LVS, the loop's timing and the idle ratio measured on the routed layout, the own
+scripts, and the hand-off views target with its checks.
 
-Open, each a row of `signoff/pending`: a converged detailed route (then routing, DRC and LVS),
-register names that the rtl check can pair (synthesis already keeps flop names, but the unpacked
-arrays and the ID-word bits come out under other names), an ECO for the last setup and hold endpoints
-on the clean route, the clock slew at TT, and the planted fault that no bench can catch (the
-channel gate's clear without its ingress term). The scan ports have buffers of their own in the flow
-since commit e427967, tried through placement only, and the SRAM clock pins since c04bf85, tried
-through the clock tree only. The views of run 011 come from a layout with
-shorts and are not for hand-off.
+Open: the two misses of run 015 in `signoff/pending` (one misnamed flop in synthesis; slew on five
+long or high-fanout nets after routing), and with them the sign-off and release 1.0. Survivor 27 of
+the mutants rests on runs and an argument, not a proof (runs/012). The routing branch of the ECO
+stage (hold cells with an incremental route) has never run, since no layout has needed it. A whole
+`make signoff` took 4 h 25 min to GDS and 1 h 3 min of sign-off on this machine, and the own scripts and
+views add about an hour and ten minutes, against an aim of about five hours in all.
 
 The channel count was set to 3 from the first synthesis, the value in the accepted range of 3 to 5
 nearest to the planned 50,000 cells; the plan's size is corrected to about 105,000 cells with six SRAMs.
@@ -90,27 +104,31 @@ in [runs/](runs/index.rst).
 
 The project needs, on the PATH: `signoff` (the sign-off command; only its SIGNOFF PASS counts as
 signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosys with
-`read_slang`, Verilator 5, Icarus Verilog, KLayout, and Python 3 with pytest.
+`read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), SymbiYosys
+for the two proofs in `tests/formal/`, and Python 3 with pytest.
 
 ## Use
 
 - `make ci` is the test command. It runs the model tests, the adder's unit test, signoff's lock,
   design, bench, coverage and mutants checks, the flow through global placement with its own checks
   (unconstrained endpoints, unmatched constraints, macros, supplies, floorplan and scan targets), and
-  signoff's early check on the placed database. A run from a clean clone of commit e072728, with an empty HOME, took 22 minutes
-  on 15 cores and ended with `ci: 5 passed, 0 failed`.
-- `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route` and `make final` run
-  the flow stages into `build/flow/`. `make signoff` cleans the flow, rebuilds to GDS, runs
-  `signoff run --record signoff/rdu.toml` and then the project's own scripts (`scripts/own_checks.mk`:
-  scan flush, four-state check, idle ratio, physical report). Run 011 ran the same steps one by one
-  on a clean clone, with the router on 14 threads: 2 h 40 min to GDS and 52 minutes for the sign-off run.
+  signoff's early check on the placed database. A run from a clean clone of commit 50ea285, with an empty HOME, took 21 minutes on 15 cores beside the first stages of the release run, and ended with `ci: 5 passed, 0 failed`.
+- `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco` and
+  `make final` run the flow stages into `build/flow/`, on 14 threads (`NUM_CORES`, pinned so that a
+  rebuild repeats). `make eco` extracts the routed database with sign-off's own set-up and repairs the
+  last setup and hold misses on it (`flow/eco.tcl`, `runs/014_eco_stage.rst`).
+- `make signoff` is the release run: it cleans the flow, rebuilds to GDS with the ECO stage, runs
+  `signoff run -j 7 --record signoff/rdu.toml`, the project's own scripts (`scripts/own_checks.mk`:
+  scan flush, four-state check, idle ratio, physical report) and `make views`, and logs each step's
+  start in `build/signoff_stages.txt`. In run 015 it took 4 h 25 min to GDS (3 h 7 min of it in the detailed route, on 14 threads), 1 h 3 min for the sign-off run, and the own scripts and views about another 70 minutes. It needs about 40 GB of memory in the detailed route.
 - `make views` writes the hand-off views into `build/views/` from the final database and the
   sign-off extraction: GDS, abstract LEF, netlists with and without supplies, SDC for func and shift,
-  SPEF and Liberty at SS, TT and FF, and a `README.txt` for the integrator. It then checks them: the
-  GDS read back by KLayout against the netlist, the abstract against the database (pin edges, layers,
-  outline), and each Liberty model against the block's own timing at its corner on a few port arcs.
-  `make views-spoil VIEWS_SPOIL=NAME` runs one of these checks on a spoiled copy of the views, and
-  must fail (the names are in `scripts/views_spoil.py`).
+  SPEF and Liberty at SS, TT and FF, each timing view in an OpenROAD session of its own, and a
+  `README.txt` for the integrator. It then checks them: the GDS read back by KLayout against the
+  netlist, the abstract against the database (pin edges, layers, outline), and each Liberty model
+  against the block's own timing at its corner on a few port arcs. `make views-spoil VIEWS_SPOIL=NAME`
+  runs one of these checks on a spoiled copy of the views, and must fail (the names are in
+  `scripts/views_spoil.py`).
 - `python3 model/make_cases.py` regenerates the testbench vectors in `tests/cases/`.
 - `sby -d build/formal/idle_head -f tests/formal/idle_head.sby` and the same for `ingress_head.sby`,
   from the repository root, prove that the channel gate's ingress term never decides its clear.
