@@ -10,6 +10,16 @@ hierarchy -check -top $::env(DESIGN_NAME)
 yosys proc
 memory -nordff -nowiden
 
+# REGISTER NAMES
+# Each flop is named after its output wire (rename -wire, below). Where logic
+# reduces to a register bit, opt merges the two names into one net and keeps
+# the name that sorts first: (i < shift) for i = 31 is bit 5 of a six-bit
+# shift, and the flop of stage2_alignment_shift[5] was named after
+# shifted_out_mask[31] (run 015). The register wires are marked here, while
+# each is still the flop's own, and opt_clean keeps a marked name over an
+# unmarked one; the mark is removed once the flops are named.
+setattr -set rdu_register 1 {t:$*dff*} {%co:+[Q]} {w:*} {%i}
+
 # COARSE SYNTHESIS, HIERARCHY KEPT
 synth -run :fine
 convert_liberty_areas
@@ -57,6 +67,7 @@ clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::
 # MAPPING
 splitnets
 yosys rename -wire t:*DFF*
+setattr -unset rdu_register w:*
 if { [env_var_exists_and_non_empty LATCH_MAP_FILE] } {
   techmap -map $::env(LATCH_MAP_FILE)
 }
