@@ -14,3 +14,11 @@ unset_case_analysis [get_ports scan_en]
 # no hold check.
 set_max_delay 5000 -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
+
+# FANOUT
+# Placement's repair left a BUFx24 driving 121 gate inputs over 12 by 23 um in
+# one channel's schedule; routed, the net read 355 ps at SS and 388 ps at FF
+# on its far pins against the 320 ps slew limit, where the placement estimate
+# read it under 256 ps (run 015). A fanout limit splits such nets while the
+# estimate cannot see them. The flow reads it; sign-off's modes do not.
+set_max_fanout 32 [current_design]

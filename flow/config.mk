@@ -74,6 +74,13 @@ export SETUP_SLACK_MARGIN = 20
 # hold inside a block a few ps worse than the block alone.
 export HOLD_SLACK_MARGIN = 10
 
+# SLEW MARGIN
+# The flow's repair_design works to the slew limit less this share (320 ps
+# less 20%, 256 ps). In run 015 the placement estimate read the worst routed
+# nets 16 to 20% under their extracted slew (285 ps against 331 ps, 271 ps
+# against 324 ps), and those nets missed the limit at sign-off.
+export SLEW_MARGIN = 20
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
