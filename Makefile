@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place ci-flow check-floorplan cts grt route final signoff clean-flow ci
+.PHONY: synth floorplan place ci-flow check-floorplan cts grt route final signoff signoff-checks clean-flow ci
 
 # CI
 # Everything that CI runs: bench and mutants, the model, the adder and the flow through global placement.
@@ -79,13 +79,16 @@ final:
 	$(ORFS) $(LATE_CORNERS) finish
 
 # ECO
-# Sign-off's own extraction of the routed database, then threshold swaps and
-# hold cells on it (flow/eco.tcl). The result takes the place of the routed
+# Sign-off's own extraction of the routed database, then threshold swaps, slew
+# buffers and hold cells on it (flow/eco.tcl). The result takes the place of the routed
 # database ahead of the finish stage, which writes the final database and GDS.
 ECO_DIR = $(PROJECT_DIR)/build/eco
 ECO_START = $(STAGE_DIR)/5_3_fillcell
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
+# Once a pin is over the slew limit on the extracted wires, every net with
+# pins over the limit less this many percent gets buffers.
+ECO_SLEW_MARGIN ?= 10
 # The extraction runs its three corners beside each other; seven jobs keep
 # its memory well inside the machine's.
 ECO_JOBS ?= 7
@@ -100,7 +103,7 @@ $(STAGE_DIR)/5_4_eco.odb: $(ECO_START).odb $(PROJECT_DIR)/flow/eco.tcl $(PROJECT
 		--out $(ECO_DIR)/extract -j $(ECO_JOBS) > $(ECO_DIR)/extract.log 2>&1 || { tail -n 20 $(ECO_DIR)/extract.log; exit 1; }
 	$(ORFS) $(LATE_CORNERS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_START_ODB=$(ECO_START).odb ECO_SPEF_DIR=$(ECO_DIR)/extract/parasitics ECO_RESULT_ODB=$@.partial \
-		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 	mv $@.partial $@
 	cp $@ $(STAGE_DIR)/5_route.odb
 
@@ -114,23 +117,52 @@ OWN_CHECKS ?= own-checks
 # several GB. Each step's start goes into build/signoff_stages.txt.
 SIGNOFF_JOBS ?= 7
 STAGE_LOG = $(PROJECT_DIR)/build/signoff_stages.txt
+SIGNOFF_LOG = $(PROJECT_DIR)/build/signoff.log
+
+# The own scripts and the views need the extracted wires, which the sign-off
+# run writes only as one of its checks, and its routing check alone takes
+# about an hour (run 015). So a second extraction by the same command, of the
+# same layout, runs beside it, and the own scripts and views run on that while
+# the sign-off run goes on. Once both are done, each corner's SPEF must equal
+# the sign-off run's, byte for byte, or the target fails.
+HANDOFF_EXTRACT = $(PROJECT_DIR)/build/handoff_extract
+HANDOFF_JOBS ?= 3
+HANDOFF_SPEF = $(HANDOFF_EXTRACT)/parasitics/CORNER.spef
 
 signoff: clean-flow
 	mkdir -p $(PROJECT_DIR)/build
 	date -u "+%F %T flow" > $(STAGE_LOG)
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory signoff-checks
+
+# The sign-off run, the own scripts and the views on the layout in
+# build/flow, without building it.
+signoff-checks:
 	cd $(PROJECT_DIR) && status=0; \
 	date -u "+%F %T signoff" >> $(STAGE_LOG); \
-	signoff run -j $(SIGNOFF_JOBS) --record signoff/rdu.toml || status=1; \
-	date -u "+%F %T own checks" >> $(STAGE_LOG); \
+	rm -f $(SIGNOFF_LOG).status; \
+	{ signoff run -j $(SIGNOFF_JOBS) --record signoff/rdu.toml > $(SIGNOFF_LOG) 2>&1; \
+		echo $$? > $(SIGNOFF_LOG).status; date -u "+%F %T signoff done" >> $(STAGE_LOG); } & \
+	date -u "+%F %T hand-off extraction" >> $(STAGE_LOG); \
+	rm -rf $(HANDOFF_EXTRACT); \
+	signoff run signoff/rdu.toml --only parasitics --out $(HANDOFF_EXTRACT) -j $(HANDOFF_JOBS) \
+		> $(HANDOFF_EXTRACT).log 2>&1 || { tail -n 20 $(HANDOFF_EXTRACT).log; status=1; }; \
+	date -u "+%F %T own checks and views" >> $(STAGE_LOG); \
 	if [ -z "$(strip $(OWN_CHECKS))" ]; then \
 		echo "signoff: OWN_CHECKS names no checks" >&2; \
 		status=1; \
 	else \
-		$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+		$(MAKE) --no-print-directory -k -j 5 $(OWN_CHECKS) views \
+			OWN_SPEF=$(HANDOFF_SPEF) VIEWS_SPEF=$(HANDOFF_SPEF) || status=1; \
 	fi; \
-	date -u "+%F %T views" >> $(STAGE_LOG); \
-	$(MAKE) --no-print-directory views || status=1; \
+	date -u "+%F %T own checks and views done" >> $(STAGE_LOG); \
+	wait; \
+	cat $(SIGNOFF_LOG); \
+	[ "$$(cat $(SIGNOFF_LOG).status 2>/dev/null)" = 0 ] || { echo "signoff: the sign-off run failed" >&2; status=1; }; \
+	for corner in SS TT FF; do \
+		cmp $(PROJECT_DIR)/build/signoff/rdu/parasitics/$$corner.spef $(HANDOFF_EXTRACT)/parasitics/$$corner.spef \
+			|| { echo "signoff: the hand-off extraction of $$corner differs from the sign-off run's" >&2; status=1; }; \
+	done; \
 	date -u "+%F %T end" >> $(STAGE_LOG); \
 	exit $$status
 

@@ -310,6 +310,15 @@ Timing closure
   paths within 5 ps of a setup or hold miss change threshold (faster for setup, slower for hold). A
   swap keeps the footprint and the pins, so the route and the parasitics stay valid. Endpoints that
   still lack hold get hold cells, placed and routed incrementally.
+- Data slew is held under the 320 ps limit in three places. The flow's ``repair_design`` works to the
+  limit less 20% (``SLEW_MARGIN``), since in run 015 the placement estimate read the worst routed nets
+  16 to 20% under their extracted slew. The flow's constraints (``constraints/flow.sdc``, not the
+  sign-off modes) limit fanout to 32, since a BUFx24 net of 121 loads over 12 by 23 um read under 256 ps
+  in the estimate and 388 ps at FF once routed. The ECO stage then reads slew on sign-off's extraction:
+  each net with a pin over the limit less 10% gets buffers, one per group of at most 24 loads placed
+  among them when the net has more than 24 loads, else one beside its driver. The new cells are
+  legalized with every other cell locked, the wires of the nets whose pins changed are destroyed, and
+  the incremental global and detailed route reconnect them, in the same round as any hold cells.
 - The adder loop (the result register through the bypass select into the first stage's exponent
   compare and swap) is reported in every channel by ``scripts/physical_report.py``, with its skew.
 

@@ -132,25 +132,191 @@ for {set round 0} {$round < 6} {incr round} {
 }
 report_eco_slack swaps
 
+# SLEW ON EXTRACTED WIRES
+# The flow repairs slew on placement and global-route estimates, which read
+# some nets far lighter than their routed wires: a BUFx24 net of 121 loads
+# came to 388 ps at FF against an estimate under 256 ps, and four nets that
+# an SDFHx1 drives over 31 to 93 um to 324-331 ps (run 015). Pins over the
+# limit less ECO_SLEW_MARGIN percent, read on the extracted parasitics, are
+# listed here net by net.
+proc slew_pins { limit } {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*" $line] || [regexp {^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> pin slew]} {
+      utl::error FLW 962 "Slew report line not understood: $line"
+    }
+    if {$pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Pins of a net that a buffer may take: inputs of instances.
+proc net_loads { net } {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+
+proc pin_location { pin } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Groups of at most size loads, by halving the longer side of their spread.
+proc split_loads { loads size } {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set points {}
+  foreach pin $loads {
+    lappend points [list $pin {*}[pin_location $pin]]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_loads [lrange $sorted $half end] $size]]
+}
+
+proc centroid { loads } {
+  set x 0.0
+  set y 0.0
+  foreach pin $loads {
+    lassign [pin_location $pin] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  return [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+}
+
+set slew_limit 320.0
+set slew_target [expr {$slew_limit * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set over_limit [llength [slew_pins $slew_limit]]
+set slew_nets {}
+foreach pin [slew_pins $slew_target] {
+  set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  if {$net ni $slew_nets} {
+    lappend slew_nets $net
+  }
+}
+set_max_transition $slew_limit [current_design]
+utl::info FLW 963 [format "Slew on extracted wires: %d pins over %.0f ps, %d nets with pins over %.0f ps." \
+  $over_limit $slew_limit [llength $slew_nets] $slew_target]
+# A routed round reroutes the whole die (its first iteration alone took 52
+# minutes in run 017, beside another run), so it is started for slew only
+# when a pin is over the limit itself; it then takes every net over the limit
+# less the margin.
+if {!$over_limit} {
+  set slew_nets {}
+}
+
 # HOLD CELLS
-# Pins still short of the hold margin get a hold cell of their own, placed
-# beside the pin and routed incrementally with the fillers taken out.
+# Pins still short of the hold margin get a hold cell of their own.
 set short [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1]
-if {[llength $short]} {
+
+# ROUTED EDITS
+# Slew buffers and hold cells are added in one round: fillers out, the
+# edits, legalization of the new cells with every other cell locked, the
+# wires of each net whose pins changed destroyed, and an incremental global
+# and detailed route.
+set slew_buffers 0
+set edited {}
+if {[llength $slew_nets] || [llength $short]} {
   remove_fillers
-  free_hold_cells
-  set hold_parasitics -placement
-  set hold_stage eco
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   global_route -start_incremental
-  source [file join [file dirname [info script]] hold.tcl]
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # A net with many loads gets a buffer for each group of at most 24 loads,
+  # placed among them; a net with few loads gets one buffer beside its driver,
+  # which then drives a short wire.
+  foreach net $slew_nets {
+    set loads [net_loads [get_nets $net]]
+    if {![llength $loads]} continue
+    if {[llength $loads] > 24} {
+      foreach group [split_loads $loads 24] {
+        incr slew_buffers
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $group -location [centroid $group] \
+          -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+      }
+    } else {
+      set driver [lindex [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"] 0]
+      set location [expr {$driver eq "" ? [centroid $loads] : [pin_location $driver]}]
+      incr slew_buffers
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads -location $location \
+        -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+    }
+    utl::info FLW 964 "Slew buffers on $net: [llength $loads] loads."
+  }
+
+  if {[llength $short]} {
+    free_hold_cells
+    set hold_parasitics -placement
+    set hold_stage eco
+    source [file join [file dirname [info script]] hold.tcl]
+  }
+
+  # Cells that are new or have another master move; the others are locked.
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+        lappend locked $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend edited $inst
+    }
+  }
   detailed_placement
+  foreach {inst status} $locked {
+    $inst setPlacementStatus $status
+  }
+
+  set touched {}
+  foreach inst $edited {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getName] ni $touched} {
+        lappend touched [$net getName]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+  }
+  utl::info FLW 965 "Routed edits: [llength $edited] new or resized cells, [llength $touched] nets rerouted."
   global_route -end_incremental
   set_thread_count $::env(ROUTE_THREADS)
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
   source [file join [file dirname [info script]] fill.tcl]
   filler_placement $::env(FILL_CELLS)
 }
-utl::info FLW 973 "ECO: $setup_swaps setup swaps, $hold_swaps hold swaps, [llength $short] endpoints given hold cells."
+utl::info FLW 973 "ECO: $setup_swaps setup swaps, $hold_swaps hold swaps, [llength $short] endpoints given hold cells, $slew_buffers slew buffers."
 
 report_eco_slack end
 report_checks -path_delay max -corner slow -format end -group_path_count 10

@@ -21,13 +21,10 @@ OWN_RUN = cd $(PROJECT_DIR) && $(PYTHON_EXE)
 
 .PHONY: own-checks scan-flush xcheck idle-ratio physical-report
 
-# Every check runs, and the target fails if any of them failed.
-own-checks:
-	@status=0; \
-	for check in scan-flush xcheck idle-ratio physical-report; do \
-		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
-	done; \
-	exit $$status
+# Each check is a target of its own, so that they can run side by side
+# (make -k -j). Run with -k, every check runs, and the target fails if any of
+# them failed.
+own-checks: scan-flush xcheck idle-ratio physical-report
 
 scan-flush:
 	@mkdir -p $(OWN_DIR)
