@@ -315,10 +315,14 @@ Timing closure
   16 to 20% under their extracted slew. The flow's constraints (``constraints/flow.sdc``, not the
   sign-off modes) limit fanout to 32, since a BUFx24 net of 121 loads over 12 by 23 um read under 256 ps
   in the estimate and 388 ps at FF once routed. The ECO stage then reads slew on sign-off's extraction:
-  each net with a pin over the limit less 10% gets buffers, one per group of at most 24 loads placed
-  among them when the net has more than 24 loads, else one beside its driver. The new cells are
-  legalized with every other cell locked, the wires of the nets whose pins changed are destroyed, and
-  the incremental global and detailed route reconnect them, in the same round as any hold cells.
+  the driver of each net with a pin over the limit less 10% moves to a faster threshold where hold
+  allows, which keeps the route (on run 015's layout this cleared the four flop-driven nets, run 017).
+  Only if a pin is still over the limit does each such net get buffers, one per group of at most 24
+  loads placed among them when the net has more than 24 loads, else one beside its driver. The new
+  cells are legalized with every other cell locked, the wires of the nets whose pins changed are
+  destroyed, and the incremental global and detailed route reconnect them, in the same round as any
+  hold cells. That round reroutes the whole die, about as long as the detailed route itself, and its
+  one trial stopped with DRT-1231 (run 017); the margins in the flow are meant to leave it nothing to do.
 - The adder loop (the result register through the bypass select into the first stage's exponent
   compare and swap) is reported in every channel by ``scripts/physical_report.py``, with its skew.
 

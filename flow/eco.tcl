@@ -208,6 +208,49 @@ proc centroid { loads } {
 
 set slew_limit 320.0
 set slew_target [expr {$slew_limit * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+utl::info FLW 966 "Slew on extracted wires before driver swaps: [llength [slew_pins $slew_limit]] pins over $slew_limit ps."
+
+# DRIVER SWAPS FOR SLEW
+# The driver of each net with a pin over the limit less the margin first
+# moves to the next faster threshold, which keeps the footprint and the
+# route. A swap that takes a hold path through the driver below the hold
+# margin is undone.
+set slew_swaps 0
+for {set round 0} {$round < 2} {incr round} {
+  set drivers {}
+  foreach pin [slew_pins $slew_target] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set name [get_full_name [$driver instance]]
+      if {$name ni $drivers} {
+        lappend drivers $name
+      }
+    }
+  }
+  set_max_transition $slew_limit [current_design]
+  set swapped 0
+  foreach name $drivers {
+    if {[swap_vt $name R L]} {
+      set undo {L R}
+    } elseif {[swap_vt $name L SL]} {
+      set undo {SL L}
+    } else {
+      continue
+    }
+    set pins [get_pins -of_objects [get_cells $name] -filter "direction==output"]
+    set cell_hold [expr {min([join [lmap pin $pins {get_property $pin slack_min}] ,])}]
+    if {$cell_hold < $hold_margin} {
+      swap_vt $name {*}$undo
+      continue
+    }
+    incr swapped
+  }
+  sta::delays_invalid
+  incr slew_swaps $swapped
+  utl::info FLW 967 "Slew round $round: [llength $drivers] drivers of nets over $slew_target ps, $swapped swapped."
+  if {!$swapped} break
+}
+
 set over_limit [llength [slew_pins $slew_limit]]
 set slew_nets {}
 foreach pin [slew_pins $slew_target] {
@@ -219,10 +262,10 @@ foreach pin [slew_pins $slew_target] {
 set_max_transition $slew_limit [current_design]
 utl::info FLW 963 [format "Slew on extracted wires: %d pins over %.0f ps, %d nets with pins over %.0f ps." \
   $over_limit $slew_limit [llength $slew_nets] $slew_target]
-# A routed round reroutes the whole die (its first iteration alone took 52
-# minutes in run 017, beside another run), so it is started for slew only
-# when a pin is over the limit itself; it then takes every net over the limit
-# less the margin.
+# A routed round reroutes the whole die (iterations of 42 to 45 minutes and
+# 43.5 GB in run 017), so it is started for slew only when a pin is still
+# over the limit itself after the driver swaps; it then takes every net over
+# the limit less the margin.
 if {!$over_limit} {
   set slew_nets {}
 }
@@ -311,12 +354,29 @@ if {[llength $slew_nets] || [llength $short]} {
   }
   utl::info FLW 965 "Routed edits: [llength $edited] new or resized cells, [llength $touched] nets rerouted."
   global_route -end_incremental
+  # The router can stop with DRT-1231 (a pin without an access point) on a
+  # net that no edit touched, as it did in run 017 on a scan enable pin. The
+  # wires of that pin's net are destroyed too and the route is run again.
   set_thread_count $::env(ROUTE_THREADS)
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt >= 2 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+      error $message
+    }
+    set pin_name [string map {\\ {}} $pin_name]
+    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::info FLW 968 "Detailed route stopped at $pin_name without an access point; wires of [$net getName] destroyed, route again."
+  }
   source [file join [file dirname [info script]] fill.tcl]
   filler_placement $::env(FILL_CELLS)
 }
-utl::info FLW 973 "ECO: $setup_swaps setup swaps, $hold_swaps hold swaps, [llength $short] endpoints given hold cells, $slew_buffers slew buffers."
+utl::info FLW 973 "ECO: $setup_swaps setup swaps, $hold_swaps hold swaps, $slew_swaps slew swaps, [llength $short] endpoints given hold cells, $slew_buffers slew buffers."
 
 report_eco_slack end
 report_checks -path_delay max -corner slow -format end -group_path_count 10
