@@ -50,3 +50,8 @@ Listed misses
 - rtl: 112 registers unproved behind one flop that synthesis named after an alias of its output
   (``signoff/pending``).
 - electrical: slew over 320 ps on 78 pins of five nets at SS, 62 at TT, 77 at FF (``signoff/pending``).
+
+Fixes for both are committed (synthesis names each flop after its register; the flow repairs slew
+with a 20% margin and limits fanout to 32; the ECO stage swaps the drivers of slow nets on sign-off's
+extraction), judged through global route and on run 015's layout (``runs/016_names_and_slew_margin.rst``,
+``runs/017_eco_slew_round.rst``). No release run has been made with them yet.

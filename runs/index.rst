@@ -23,6 +23,7 @@ Run Purpose                  Stage        WNS ps   TNS ns    Hold ps  Overflow  
 013 converged route          detail route -2.3*    n/a       +1.5*    0         0     n/a       see rec
 014 ECO stage on run 013     ECO          +19.9*    0.000     +5.1*    n/a       0     n/a       1d0898f
 015 release run              sign-off     +12.3     0.000     +5.2     0         0     15,930    50ea285
+016 names, slew margin       global route +21.5*    0.000     +8.9*    0         n/a   n/a       3d6de6f
 === ======================== ============ ======== ========= ======== ========= ===== ========= =======
 
 Records: ``001_channel_count.rst``, ``002_mutants.rst`` (bench only), ``003_place_four_channels.rst``,
@@ -30,6 +31,7 @@ Records: ``001_channel_count.rst``, ``002_mutants.rst`` (bench only), ``003_plac
 ``008_signoff_rehearsal.rst``, ``009_full_pass.rst``, ``010_detailed_route.rst``,
 ``011_first_signoff.rst`` (signoff's own timing on extracted parasitics; DRC is the router's count),
 ``012_survivors_and_faults.rst`` (bench only), ``013_converged_route.rst``, ``014_eco_stage.rst``
-(ECO script's figures on sign-off's extraction, worst of SS and FF), ``015_release_signoff.rst``.
+(ECO script's figures on sign-off's extraction, worst of SS and FF), ``015_release_signoff.rst``, ``016_names_and_slew_margin.rst`` (8 threads, judging only),
+``017_eco_slew_round.rst``.
 (*) Hold with both corners loaded in the flow's session, not at FF alone; for 013 and 014, the ECO
 script's reading of sign-off's extraction, worst of SS and FF.

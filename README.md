@@ -22,7 +22,7 @@ for each finding in [doc/design_review.rst](doc/design_review.rst), what the lev
 
 ## Status
 
-The block is **not signed off**. Run 015 is the release run: one `make signoff` on a clean clone of
+The block is **not signed off**. Run 015 is the latest release run: one `make signoff` on a clean clone of
 commit 50ea285 with an empty build folder, which built the layout to GDS (converged detailed route, the
 ECO stage), ran the whole sign-off and the project's own scripts, and wrote the views
 ([runs/015](runs/015_release_signoff.rst)). The sign-off run ended **SIGNOFF FAIL** on two checks, with
@@ -35,11 +35,26 @@ every other check passed or N/A with its reason:
   on five nets: one high-fanout net of channel 0's schedule and four long nets driven by scan flops.
   The flow repairs slew on estimates only, and nothing after the route repairs it.
 
-Both stand in `signoff/pending` with their figures; the fixes (flop naming in synthesis, slew repair on
-the extracted route) need a new synthesis or a routed ECO, and a new release run. Routing, DRC, LVS,
-setup and hold in both modes at every corner, clock slew and skew, IR drop and the planted faults
-all pass. The figures below are run 015's, from the layout of commit 50ea285, unless the row names
-another run; the run's main figures are in `runs/signoff.csv`.
+Both stand in `signoff/pending` with their figures. Their fixes are committed, and no full run has
+been made with them yet:
+
+- synthesis marks each register's own wire before `opt`, so every flop takes its register's name
+  (commit 756396d); on the floorplan of the new netlist, the rtl check's register item passes
+  ([runs/016](runs/016_names_and_slew_margin.rst));
+- the flow repairs slew to the limit less 20% and limits fanout to 32 in its own constraints (commit
+  3d6de6f); through global route the new netlist has no pin over 256 ps on the global-route estimate,
+  setup +21.5 ps and hold +8.9 ps with both corners loaded, no overflow, 106,203 cells (run 016, 8
+  threads, for judging only);
+- the ECO stage reads slew on sign-off's extraction and swaps the drivers of slow nets to a faster
+  threshold, with buffers and a routed round only for what remains (commits 3be9c71 and fe022d5); on
+  run 015's layout the swaps cleared the four flop-driven nets and left the 121-load
+  net, which the fanout limit now splits before the route. The routed round's one trial rerouted the
+  whole die and stopped after 2 h 3 min with DRT-1231 ([runs/017](runs/017_eco_slew_round.rst)); the
+  stage now destroys the named net's wires and routes again, which has not been run.
+
+Routing, DRC, LVS, setup and hold in both modes at every corner, clock slew and skew, IR drop and
+the planted faults all pass in run 015. The figures below are run 015's, from the layout of commit
+50ea285, unless the row names another run; the run's main figures are in `runs/signoff.csv`.
 
 RTL freeze: the RTL is frozen at commit dba1257 (`rtl/`, unchanged since). A later RTL change needs a
 reason from a report, a review or a failing test, recorded in `runs/`. The die outline follows from 54%
@@ -89,11 +104,14 @@ routing, DRC and LVS, the loop's timing and the idle ratio measured on the route
 scripts, and the hand-off views target with its checks.
 
 Open: the two misses of run 015 in `signoff/pending` (one misnamed flop in synthesis; slew on five
-long or high-fanout nets after routing), and with them the sign-off and release 1.0. Survivor 27 of
-the mutants rests on runs and an argument, not a proof (runs/012). The routing branch of the ECO
-stage (hold cells with an incremental route) has never run, since no layout has needed it. A whole
-`make signoff` took 4 h 25 min to GDS and 1 h 3 min of sign-off on this machine, and the own scripts and
-views add about an hour and ten minutes, against an aim of about five hours in all.
+long or high-fanout nets after routing), whose fixes are committed but not yet run to sign-off, and
+with them the sign-off and release 1.0. The next step is one `make signoff` from a clean checkout of
+the current commit. Survivor 27 of the mutants rests on runs and an argument, not a proof (runs/012).
+The ECO stage's routed round has never finished: its one trial stopped with DRT-1231 (runs/017), and
+it costs about as long as the detailed route, so a release run that needs it runs past the time a run
+is given. A whole `make signoff` took 4 h 25 min to GDS and 1 h 3 min of sign-off in run 015, and the
+own scripts and views another 70 minutes after it; they now run beside the sign-off run (not yet
+timed), against an aim of about five hours in all.
 
 The channel count was set to 3 from the first synthesis, the value in the accepted range of 3 to 5
 nearest to the planned 50,000 cells; the plan's size is corrected to about 105,000 cells with six SRAMs.
@@ -116,11 +134,19 @@ for the two proofs in `tests/formal/`, and Python 3 with pytest.
 - `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco` and
   `make final` run the flow stages into `build/flow/`, on 14 threads (`NUM_CORES`, pinned so that a
   rebuild repeats). `make eco` extracts the routed database with sign-off's own set-up and repairs the
-  last setup and hold misses on it (`flow/eco.tcl`, `runs/014_eco_stage.rst`).
-- `make signoff` is the release run: it cleans the flow, rebuilds to GDS with the ECO stage, runs
-  `signoff run -j 7 --record signoff/rdu.toml`, the project's own scripts (`scripts/own_checks.mk`:
-  scan flush, four-state check, idle ratio, physical report) and `make views`, and logs each step's
-  start in `build/signoff_stages.txt`. In run 015 it took 4 h 25 min to GDS (3 h 7 min of it in the detailed route, on 14 threads), 1 h 3 min for the sign-off run, and the own scripts and views about another 70 minutes. It needs about 40 GB of memory in the detailed route.
+  last setup, hold and slew misses on it (`flow/eco.tcl`, `runs/014_eco_stage.rst`,
+  `runs/017_eco_slew_round.rst`).
+- `make signoff` is the release run: it cleans the flow, rebuilds to GDS with the ECO stage, then runs
+  `make signoff-checks`: `signoff run -j 7 --record signoff/rdu.toml`, and beside it a second
+  extraction of the same layout by the same command (`--only parasitics`, into
+  `build/handoff_extract/`), on which the project's own scripts (`scripts/own_checks.mk`: scan flush,
+  four-state check, idle ratio, physical report) and `make views` run in parallel while the sign-off
+  run goes on. Each corner's SPEF of the second extraction must equal the sign-off run's byte for
+  byte, or the target fails. Each step's start is logged in `build/signoff_stages.txt` and the sign-off
+  run's output in `build/signoff.log`. In run 015 (own scripts and views still after the sign-off run)
+  it took 4 h 25 min to GDS (3 h 7 min of it in the detailed route, on 14 threads), 1 h 3 min for the
+  sign-off run, and the own scripts and views about another 70 minutes. It needs about 40 GB of memory
+  in the detailed route, so nothing else large can run beside it on a 48 GB machine.
 - `make views` writes the hand-off views into `build/views/` from the final database and the
   sign-off extraction: GDS, abstract LEF, netlists with and without supplies, SDC for func and shift,
   SPEF and Liberty at SS, TT and FF, each timing view in an OpenROAD session of its own, and a
