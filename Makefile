@@ -124,7 +124,8 @@ SIGNOFF_LOG = $(PROJECT_DIR)/build/signoff.log
 # about an hour (run 015). So a second extraction by the same command, of the
 # same layout, runs beside it, and the own scripts and views run on that while
 # the sign-off run goes on. Once both are done, each corner's SPEF must equal
-# the sign-off run's, byte for byte, or the target fails.
+# the sign-off run's, line for line but for the *DATE line of its header, or
+# the target fails.
 HANDOFF_EXTRACT = $(PROJECT_DIR)/build/handoff_extract
 HANDOFF_JOBS ?= 3
 HANDOFF_SPEF = $(HANDOFF_EXTRACT)/parasitics/CORNER.spef
@@ -160,7 +161,7 @@ signoff-checks:
 	cat $(SIGNOFF_LOG); \
 	[ "$$(cat $(SIGNOFF_LOG).status 2>/dev/null)" = 0 ] || { echo "signoff: the sign-off run failed" >&2; status=1; }; \
 	for corner in SS TT FF; do \
-		cmp $(PROJECT_DIR)/build/signoff/rdu/parasitics/$$corner.spef $(HANDOFF_EXTRACT)/parasitics/$$corner.spef \
+		diff -q -I '^\*DATE ' $(PROJECT_DIR)/build/signoff/rdu/parasitics/$$corner.spef $(HANDOFF_EXTRACT)/parasitics/$$corner.spef \
 			|| { echo "signoff: the hand-off extraction of $$corner differs from the sign-off run's" >&2; status=1; }; \
 	done; \
 	date -u "+%F %T end" >> $(STAGE_LOG); \

@@ -96,3 +96,35 @@ ingress's) and cost no hold. All 74 pins still over the limit are loads of ``net
 schedule (worst 387.4 ps, at FF), whose BUFx24 driver can go no faster: its wire, not its driver, sets
 the slew. On that layout the stage would therefore still have started a routed round. In the flow of
 run 016, the fanout limit of 32 splits such nets before the route.
+
+Sign-off part of ``make signoff`` on run 015's layout
+-----------------------------------------------------
+
+``make signoff`` now runs its sign-off part as ``make signoff-checks``: the sign-off run
+(``signoff run -j 7 --record``) and, beside it, a second extraction of the same layout by the same
+command (``--only parasitics -j 3``), on which the own scripts and the views run in parallel
+(``make -k -j 5``). It was run in a clone of commit c797a97 whose ``build/flow`` was run 015's, from
+23:02:50 UTC (``build/signoff_stages.txt``)::
+
+  2026-12-22 23:02:50 signoff
+  2026-12-22 23:02:50 hand-off extraction
+  2026-12-22 23:16:48 own checks and views
+  2026-12-22 23:55:16 own checks and views done
+  2026-12-23 00:05:15 signoff done
+  2026-12-23 00:05:15 end
+
+62 min 25 s in all, against 1 h 3 min for the sign-off run and about 70 minutes for the own scripts
+and views after it in run 015. The own scripts took 1 (four-state check), 7 (scan flush), 10.5
+(physical report) and 23.5 minutes (idle ratio) side by side, and the views 38.5; CI ran beside the
+first 15 minutes. The sign-off run read what run 015's did::
+
+  SIGNOFF OPEN rdu (not signed off): 27 passed; open: rtl, electrical; not applicable: frozen, antenna, rebuilt, levels, record
+
+(open, not fail, since both misses are now rows of ``signoff/pending``). The own scripts gave run 015's
+figures again (idle ratio 1.33%, SLVT 0.51%, utilization 56.89%), and the views passed their checks
+(each Liberty within its allowance on 26 arcs at each corner, the abstract against the database).
+
+The target still failed: the comparison of the two extractions was ``cmp``, and the SPEFs differ in
+their header's ``*DATE`` line (23:05:01 against 23:04:39) and in nothing else at any corner. The
+comparison now ignores that line alone (``diff -q -I '^\*DATE '``); it passes on the two SPEFs of this
+run and fails on a copy of the TT SPEF with one net's total capacitance changed.

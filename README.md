@@ -110,8 +110,9 @@ the current commit. Survivor 27 of the mutants rests on runs and an argument, no
 The ECO stage's routed round has never finished: its one trial stopped with DRT-1231 (runs/017), and
 it costs about as long as the detailed route, so a release run that needs it runs past the time a run
 is given. A whole `make signoff` took 4 h 25 min to GDS and 1 h 3 min of sign-off in run 015, and the
-own scripts and views another 70 minutes after it; they now run beside the sign-off run (not yet
-timed), against an aim of about five hours in all.
+own scripts and views another 70 minutes after it; they now run beside the sign-off run, which
+took the sign-off part from about 2 h 13 min to 62 min on run 015's layout (runs/017), so a whole run
+should take about 5 h 30 min here, against an aim of about five hours.
 
 The channel count was set to 3 from the first synthesis, the value in the accepted range of 3 to 5
 nearest to the planned 50,000 cells; the plan's size is corrected to about 105,000 cells with six SRAMs.
@@ -141,8 +142,10 @@ for the two proofs in `tests/formal/`, and Python 3 with pytest.
   extraction of the same layout by the same command (`--only parasitics`, into
   `build/handoff_extract/`), on which the project's own scripts (`scripts/own_checks.mk`: scan flush,
   four-state check, idle ratio, physical report) and `make views` run in parallel while the sign-off
-  run goes on. Each corner's SPEF of the second extraction must equal the sign-off run's byte for
-  byte, or the target fails. Each step's start is logged in `build/signoff_stages.txt` and the sign-off
+  run goes on. Each corner's SPEF of the second extraction must equal the sign-off run's line for
+  line but for the `*DATE` line of its header, or the target fails. `make signoff-checks` runs this
+  part alone on the layout in `build/flow/`; on run 015's layout it took 62 min 25 s, the own scripts
+  and views done 10 minutes before the sign-off run (runs/017). Each step's start is logged in `build/signoff_stages.txt` and the sign-off
   run's output in `build/signoff.log`. In run 015 (own scripts and views still after the sign-off run)
   it took 4 h 25 min to GDS (3 h 7 min of it in the detailed route, on 14 threads), 1 h 3 min for the
   sign-off run, and the own scripts and views about another 70 minutes. It needs about 40 GB of memory
