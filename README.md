@@ -131,7 +131,7 @@ for the two proofs in `tests/formal/`, and Python 3 with pytest.
 - `make ci` is the test command. It runs the model tests, the adder's unit test, signoff's lock,
   design, bench, coverage and mutants checks, the flow through global placement with its own checks
   (unconstrained endpoints, unmatched constraints, macros, supplies, floorplan and scan targets), and
-  signoff's early check on the placed database. A run from a clean clone of commit 3be9c71, with an empty HOME, took 25 minutes on 15 cores beside other runs, and ended with `ci: 5 passed, 0 failed`.
+  signoff's early check on the placed database. A run from a clean clone of commit d3c440e, with an empty HOME, took 25 minutes on 15 cores, and ended with `ci: 5 passed, 0 failed`.
 - `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco` and
   `make final` run the flow stages into `build/flow/`, on 14 threads (`NUM_CORES`, pinned so that a
   rebuild repeats). `make eco` extracts the routed database with sign-off's own set-up and repairs the
