@@ -82,6 +82,7 @@ Survivor 27 rests on these runs and the argument beside it, and is not proved. P
 schedule, the adder's tag pipeline and the ingress, with the property that slot 4 never holds the
 oldest write taken by a port, was stopped undecided after about 20 minutes. A bounded check reached
 37 cycles without a counterexample, which is too short to fill a buffer, so it decides nothing.
+Run 019 later proved it by k-induction with helper invariants (``tests/formal/queue_oldest.sby``).
 
 Planted faults
 --------------

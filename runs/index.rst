@@ -32,6 +32,6 @@ Records: ``001_channel_count.rst``, ``002_mutants.rst`` (bench only), ``003_plac
 ``011_first_signoff.rst`` (signoff's own timing on extracted parasitics; DRC is the router's count),
 ``012_survivors_and_faults.rst`` (bench only), ``013_converged_route.rst``, ``014_eco_stage.rst``
 (ECO script's figures on sign-off's extraction, worst of SS and FF), ``015_release_signoff.rst``, ``016_names_and_slew_margin.rst`` (8 threads, judging only),
-``017_eco_slew_round.rst``.
+``017_eco_slew_round.rst``, ``019_survivor_27_proof.rst`` (proof only).
 (*) Hold with both corners loaded in the flow's session, not at FF alone; for 013 and 014, the ECO
 script's reading of sign-off's extraction, worst of SS and FF.

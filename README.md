@@ -106,7 +106,7 @@ scripts, and the hand-off views target with its checks.
 Open: the two misses of run 015 in `signoff/pending` (one misnamed flop in synthesis; slew on five
 long or high-fanout nets after routing), whose fixes are committed but not yet run to sign-off, and
 with them the sign-off and release 1.0. The next step is one `make signoff` from a clean checkout of
-the current commit. Survivor 27 of the mutants rests on runs and an argument, not a proof (runs/012).
+the current commit.
 The ECO stage's routed round has never finished: its one trial stopped with DRT-1231 (runs/017), and
 it costs about as long as the detailed route, so a release run that needs it runs past the time a run
 is given. A whole `make signoff` took 4 h 25 min to GDS and 1 h 3 min of sign-off in run 015, and the
@@ -124,7 +124,7 @@ in [runs/](runs/index.rst).
 The project needs, on the PATH: `signoff` (the sign-off command; only its SIGNOFF PASS counts as
 signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), SymbiYosys
-for the two proofs in `tests/formal/`, and Python 3 with pytest.
+for the three proofs in `tests/formal/` (with Yices for `queue_oldest.sby`), and Python 3 with pytest.
 
 ## Use
 
@@ -161,6 +161,9 @@ for the two proofs in `tests/formal/`, and Python 3 with pytest.
 - `python3 model/make_cases.py` regenerates the testbench vectors in `tests/cases/`.
 - `sby -d build/formal/idle_head -f tests/formal/idle_head.sby` and the same for `ingress_head.sby`,
   from the repository root, prove that the channel gate's ingress term never decides its clear.
+  `sby -d build/formal/queue_oldest -f tests/formal/queue_oldest.sby` proves that no port of the
+  write-back queue takes its write from slot 4, so mutant survivor 27 changes no behaviour
+  ([runs/019](runs/019_survivor_27_proof.rst), about one minute).
   `tests/faults/` holds the patches that sign-off plants as faults.
 
 `build/` holds every generated result and is not part of the repository.
