@@ -271,8 +271,15 @@ if {!$over_limit} {
 }
 
 # HOLD CELLS
-# Pins still short of the hold margin get a hold cell of their own.
-set short [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1]
+# Hold cells need a routed round, and the cells are sized on placement
+# parasitics, which read hold about 14 ps worse than the extraction (run 015):
+# on run 018's layout, at +0.3 ps after the swaps, the round placed 523 cells.
+# So the round starts for hold only when a pin is below zero on the
+# extraction, and then every pin short of the margin gets a hold cell.
+set short {}
+if {[sta::worst_slack_cmd min] < 0} {
+  set short [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1]
+}
 
 # ROUTED EDITS
 # Slew buffers and hold cells are added in one round: fillers out, the
