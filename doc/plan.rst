@@ -308,8 +308,10 @@ Timing closure
 - The ECO stage (``make eco``, ``flow/eco.tcl``) runs on the routed database before the finish stage,
   with sign-off's own extraction at the slow and fast corners and the sign-off derates. Cells on
   paths within 5 ps of a setup or hold miss change threshold (faster for setup, slower for hold). A
-  swap keeps the footprint and the pins, so the route and the parasitics stay valid. Endpoints that
-  still lack hold get hold cells, placed and routed incrementally.
+  swap keeps the footprint and the pins, so the route and the parasitics stay valid. Only when a pin
+  still has negative hold on the extraction do the endpoints short of the margin get hold cells,
+  placed and routed incrementally. The cells are sized on placement parasitics, which read hold about
+  14 ps worse than the extraction, and in run 018 a round started at +0.3 ps put in 523 cells.
 - Data slew is held under the 320 ps limit in three places. The flow's ``repair_design`` works to the
   limit less 20% (``SLEW_MARGIN``), since in run 015 the placement estimate read the worst routed nets
   16 to 20% under their extracted slew. The flow's constraints (``constraints/flow.sdc``, not the
@@ -323,6 +325,7 @@ Timing closure
   destroyed, and the incremental global and detailed route reconnect them, in the same round as any
   hold cells. That round reroutes the whole die, about as long as the detailed route itself, and its
   one trial stopped with DRT-1231 (run 017); the margins in the flow are meant to leave it nothing to do.
+  In run 018 they did: no pin over 320 ps and no net over 288 ps on the extraction.
 - The adder loop (the result register through the bypass select into the first stage's exponent
   compare and swap) is reported in every channel by ``scripts/physical_report.py``, with its skew.
 

@@ -1,10 +1,11 @@
 Moorhen-RDU release 1.0
 =======================
 
-Release 1.0 is not made: the release run, run 015 (``make signoff`` on a clean checkout of commit
-50ea285, ``runs/015_release_signoff.rst``), ended SIGNOFF FAIL on two checks, rtl and electrical, whose
-misses stand in ``signoff/pending``. The views below are built from that layout by the same run and are
-the candidates for the release; they are not for hand-off until a release run signs off.
+Release 1.0 is not made. The latest release run, run 018 (``runs/018_release_signoff.rst``, layout of
+commit 868e5a8), ended with one miss: hold at FF by 0.03 ps on one scan input path, which stands in
+``signoff/pending``. The views below are built from that layout by the same run and are the candidates
+for the release. They are not for hand-off until a release run signs off and ``signoff run --release``
+passes on it.
 
 Views
 -----
@@ -40,18 +41,14 @@ and is an estimate, in the views' notes as in the README.
 Figures
 -------
 
-Run 015's figures are in the README's target table and in ``runs/signoff.csv``: setup +12.3 ps at SS
-and hold +5.2 ps at FF in func, the adder loop +259.5 ps or more at SS, clock slew 47.2 ps at TT, IR
-drop 1.86% and 1.82%, idle power ratio 1.33%, 52.94 mW in sign-off's workload at TT, die 32,182 um2.
+Run 018's figures are in the README's target table and in ``runs/signoff.csv``: setup +13.0 ps at SS
+in func, hold -0.03 ps at FF (the listed miss), the adder loop +262.9 ps or more at SS, clock slew
+49.6 ps at TT, IR drop 1.86% on the worse rail, 52.77 mW in sign-off's workload at TT, idle power ratio 1.36%, die 32,182 um2.
 
 Listed misses
 -------------
 
-- rtl: 112 registers unproved behind one flop that synthesis named after an alias of its output
-  (``signoff/pending``).
-- electrical: slew over 320 ps on 78 pins of five nets at SS, 62 at TT, 77 at FF (``signoff/pending``).
-
-Fixes for both are committed (synthesis names each flop after its register; the flow repairs slew
-with a 20% margin and limits fanout to 32; the ECO stage swaps the drivers of slow nets on sign-off's
-extraction), judged through global route and on run 015's layout (``runs/016_names_and_slew_margin.rst``,
-``runs/017_eco_slew_round.rst``). No release run has been made with them yet.
+- slack: hold at FF misses by 0.03 ps on one of 39,425 endpoints in func and in shift, from
+  ``scan_in[5]`` through its port buffer to the scan input of a skid flop of channel 0. The ECO stage
+  read that path at +0.30 ps with both corners in one session. The fix is for the stage to read hold
+  at the fast corner alone. It is not yet made.

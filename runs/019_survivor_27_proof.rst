@@ -38,9 +38,10 @@ Run                                         Result                              
 =========================================== ===================================== ===========
 ``queue_oldest.sby`` on the frozen RTL      PASS, base case and k-induction       63 s
                                             at depth 21 (smtbmc, yices)
-same, on a schedule whose leading products FAIL: induction fails on the helper     61 s
-hold the drain buffer's port too            at ``queue_oldest.sv:241``
-(``port_busy[port] = leading_ram_write``)   (``DONE (UNKNOWN, rc=4)``)
+same, on a schedule whose leading           FAIL: induction fails on the helper   61 s
+products hold the drain buffer's port       at ``queue_oldest.sv:241``
+too (port_busy[port] =                      (``DONE (UNKNOWN, rc=4)``)
+leading_ram_write)
 the bad schedule, property alone, bmc       FAIL at step 36 on the property:      49 s
                                             four buffer-1 writes in slots 0 to 3,
                                             a buffer-0 write in slot 4, taken by
