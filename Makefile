@@ -96,16 +96,44 @@ ECO_JOBS ?= 7
 .PHONY: eco
 eco: $(STAGE_DIR)/5_4_eco.odb
 
-$(STAGE_DIR)/5_4_eco.odb: $(ECO_START).odb $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/hold.tcl
+# The swaps pass runs with both corners loaded; each corner is then read
+# alone, as sign-off reads it (flow/eco_check.tcl). Only if the fast corner
+# alone still reads hold below zero does the hold pass run, with hold cells
+# on those endpoints and a routed round. The readings of the result go into
+# build/eco/*_final.txt and the stage's logs.
+ECO_RUN = $(ORFS) $(LATE_CORNERS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl \
+	ECO_SPEF_DIR=$(ECO_DIR)/extract/parasitics \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
+ECO_CHECK = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_check.tcl ECO_SPEF_DIR=$(ECO_DIR)/extract/parasitics
+
+$(STAGE_DIR)/5_4_eco.odb: $(ECO_START).odb $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/eco_check.tcl $(PROJECT_DIR)/flow/hold.tcl
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_DIR)
 	cd $(PROJECT_DIR) && signoff run signoff/rdu.toml --only parasitics -D layout=$(ECO_START) \
 		--out $(ECO_DIR)/extract -j $(ECO_JOBS) > $(ECO_DIR)/extract.log 2>&1 || { tail -n 20 $(ECO_DIR)/extract.log; exit 1; }
-	$(ORFS) $(LATE_CORNERS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_START_ODB=$(ECO_START).odb ECO_SPEF_DIR=$(ECO_DIR)/extract/parasitics ECO_RESULT_ODB=$@.partial \
-		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
-	mv $@.partial $@
-	cp $@ $(STAGE_DIR)/5_route.odb
+	$(MAKE) --no-print-directory eco-passes
+
+# The passes and readings on the extraction in build/eco/extract, which
+# must be that of ECO_START.
+.PHONY: eco-passes
+eco-passes:
+	rm -f $(STAGE_DIR)/5_4_eco.odb $(STAGE_DIR)/5_4_eco_swaps.odb $(ECO_DIR)/*.txt
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_swaps ECO_PASS=swaps \
+		ECO_START_ODB=$(ECO_START).odb ECO_RESULT_ODB=$(STAGE_DIR)/5_4_eco_swaps.odb
+	$(ECO_CHECK) CORNERS=fast RUN_LOG_NAME_STEM=5_4_eco_check_fast_swaps \
+		ECO_CHECK_ODB=$(STAGE_DIR)/5_4_eco_swaps.odb ECO_CHECK_OUT=$(ECO_DIR)/hold_fast_swaps.txt
+	if grep -qv '^#\|^worst ' $(ECO_DIR)/hold_fast_swaps.txt; then \
+		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_hold ECO_PASS=hold ECO_HOLD_ENDS=$(ECO_DIR)/hold_fast_swaps.txt \
+			ECO_START_ODB=$(STAGE_DIR)/5_4_eco_swaps.odb ECO_RESULT_ODB=$(STAGE_DIR)/5_4_eco.odb.partial; \
+	else \
+		cp $(STAGE_DIR)/5_4_eco_swaps.odb $(STAGE_DIR)/5_4_eco.odb.partial; \
+	fi
+	$(ECO_CHECK) CORNERS=fast RUN_LOG_NAME_STEM=5_4_eco_check_fast \
+		ECO_CHECK_ODB=$(STAGE_DIR)/5_4_eco.odb.partial ECO_CHECK_OUT=$(ECO_DIR)/hold_fast_final.txt
+	$(ECO_CHECK) CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_check_slow \
+		ECO_CHECK_ODB=$(STAGE_DIR)/5_4_eco.odb.partial ECO_CHECK_OUT=$(ECO_DIR)/setup_slow_final.txt
+	mv $(STAGE_DIR)/5_4_eco.odb.partial $(STAGE_DIR)/5_4_eco.odb
+	cp $(STAGE_DIR)/5_4_eco.odb $(STAGE_DIR)/5_route.odb
 
 # SIGN-OFF
 # The run records its figures in runs/signoff.csv, which is committed with the

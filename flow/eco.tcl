@@ -20,6 +20,21 @@ set_propagated_clock [all_clocks]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
+# PASSES
+# The stage runs this script up to twice. The swaps pass makes every change
+# that keeps the route: threshold and delay-cell swaps, and slew buffers only
+# if a pin is over the limit. The hold pass runs only when a session with
+# the fast corner alone, as sign-off reads it (flow/eco_check.tcl), still
+# reads hold below zero: its endpoints, listed in ECO_HOLD_ENDS, get hold
+# cells in a routed round. With both corners loaded, the port budgets count
+# from a register near the mean arrival at both corners, not at the fast
+# corner alone: on run 018's layout this session read a scan input's hold
+# at +0.30 ps where sign-off read -0.03 ps.
+set eco_pass $::env(ECO_PASS)
+if {$eco_pass ni {swaps hold}} {
+  utl::error FLW 976 "ECO_PASS is '$eco_pass', not swaps or hold."
+}
+
 proc report_eco_slack { label } {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
@@ -59,226 +74,321 @@ proc swap_vt { name from to } {
   return 1
 }
 
+# DELAY TWINS
+# A buffer already at the slowest threshold can take the hold cell of the
+# same size, BUFx2 to HB2xp67 (both 0.27 um wide), so that the route stays:
+# the swap is made only where each routed pin's access point lies inside the
+# new cell's pin of the same name and layer. HB2xp67 adds about 33 ps at FF
+# against BUFx2 (run 020).
+array set delay_twin {
+  BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+}
+
+proc access_points_covered { inst target } {
+  set block [ord::get_db_block]
+  set new [[ord::get_db] findMaster $target]
+  if {$new eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set name [[$iterm getMTerm] getName]
+    set mterm [$new findMTerm $name]
+    if {$mterm eq "NULL"} {
+      return 0
+    }
+    set points [$iterm getPrefAccessPoints]
+    if {![llength $points]} {
+      return 0
+    }
+    foreach point $points {
+      lassign [$point getPoint] x y
+      set layer [[$point getLayer] getName]
+      set inside 0
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} continue
+          if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            set inside 1
+          }
+        }
+      }
+      if {!$inside} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Returns the master to go back to, or "" where no twin fits.
+proc swap_delay_twin { name } {
+  global delay_twin
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  if {![info exists delay_twin($master)]} {
+    return ""
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  if {![access_points_covered $inst $delay_twin($master)]} {
+    return ""
+  }
+  replace_cell $cell $delay_twin($master)
+  return $master
+}
+
 report_eco_slack start
 report_checks -path_delay max -corner slow -format end -group_path_count 10
 report_checks -path_delay min -corner fast -format end -group_path_count 10
 
-# SETUP BY THRESHOLD SWAPS
-# Cells on paths short of the margin at either corner are moved to the next
-# faster threshold (RVT, LVT, SLVT). A swap keeps the footprint and the pins,
-# so the route and the extracted wires stay valid.
 set setup_swaps 0
-for {set round 0} {$round < 8} {incr round} {
-  set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1]
-  if {![llength $paths]} break
-  set cells {}
-  foreach path $paths {
-    foreach name [path_cells $path] {
-      if {$name ni $cells} {
-        lappend cells $name
+set hold_swaps 0
+set twin_swaps 0
+set slew_swaps 0
+set slew_nets {}
+if {$eco_pass eq "swaps"} {
+  # SETUP BY THRESHOLD SWAPS
+  # Cells on paths short of the margin at either corner are moved to the next
+  # faster threshold (RVT, LVT, SLVT). A swap keeps the footprint and the pins,
+  # so the route and the extracted wires stay valid.
+  set setup_swaps 0
+  for {set round 0} {$round < 8} {incr round} {
+    set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1]
+    if {![llength $paths]} break
+    set cells {}
+    foreach path $paths {
+      foreach name [path_cells $path] {
+        if {$name ni $cells} {
+          lappend cells $name
+        }
       }
     }
-  }
-  set swapped 0
-  foreach name $cells {
-    if {[swap_vt $name R L] || [swap_vt $name L SL]} {
-      incr swapped
-    }
-  }
-  sta::delays_invalid
-  incr setup_swaps $swapped
-  utl::info FLW 971 "Setup round $round: [llength $paths] endpoints within $setup_margin ps, $swapped cells swapped."
-  if {!$swapped} break
-}
-
-# HOLD BY THRESHOLD SWAPS
-# Cells on paths short of the hold margin at either corner are moved to the
-# next slower threshold, nearest the endpoint first. A swap that takes any
-# setup path of the cell below the setup margin is undone.
-set hold_swaps 0
-for {set round 0} {$round < 6} {incr round} {
-  set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1]
-  if {![llength $paths]} break
-  # Path ends die with the first swap, so their cells are listed first.
-  set ends {}
-  foreach path $paths {
-    lappend ends [get_full_name [get_property $path endpoint]] [lreverse [path_cells $path]]
-  }
-  set swapped 0
-  foreach {endpoint cells} $ends {
+    set swapped 0
     foreach name $cells {
-      set pins [get_pins -of_objects [get_cells $name] -filter "direction==output"]
-      if {[swap_vt $name SL L]} {
-        set undo {L SL}
-      } elseif {[swap_vt $name L R]} {
-        set undo {R L}
+      if {[swap_vt $name R L] || [swap_vt $name L SL]} {
+        incr swapped
+      }
+    }
+    sta::delays_invalid
+    incr setup_swaps $swapped
+    utl::info FLW 971 "Setup round $round: [llength $paths] endpoints within $setup_margin ps, $swapped cells swapped."
+    if {!$swapped} break
+  }
+
+  # HOLD BY THRESHOLD SWAPS
+  # Cells on paths short of the hold margin at either corner are moved to the
+  # next slower threshold, nearest the endpoint first, and a buffer already at
+  # the slowest threshold to its delay twin. A swap that takes any setup path
+  # of the cell below the setup margin is undone.
+  set hold_swaps 0
+  set twin_swaps 0
+  for {set round 0} {$round < 6} {incr round} {
+    set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1]
+    if {![llength $paths]} break
+    # Path ends die with the first swap, so their cells are listed first.
+    set ends {}
+    foreach path $paths {
+      lappend ends [get_full_name [get_property $path endpoint]] [lreverse [path_cells $path]]
+    }
+    set swapped 0
+    foreach {endpoint cells} $ends {
+      foreach name $cells {
+        set pins [get_pins -of_objects [get_cells $name] -filter "direction==output"]
+        set twin ""
+        if {[swap_vt $name SL L]} {
+          set undo {L SL}
+        } elseif {[swap_vt $name L R]} {
+          set undo {R L}
+        } elseif {[set twin [swap_delay_twin $name]] ne ""} {
+          set undo {}
+        } else {
+          continue
+        }
+        set cell_slack [expr {min([join [lmap pin $pins {get_property $pin slack_max}] ,])}]
+        if {$cell_slack < $setup_margin} {
+          if {$twin ne ""} {
+            replace_cell [get_cells $name] $twin
+          } else {
+            swap_vt $name {*}$undo
+          }
+          continue
+        }
+        if {$twin ne ""} {
+          incr twin_swaps
+          utl::info FLW 977 "Hold: $name from $twin to [get_property [get_cells $name] ref_name]."
+        }
+        incr swapped
+        set endpoint_slack [get_property [get_pins $endpoint] slack_min]
+        if {$endpoint_slack >= $hold_margin} break
+      }
+    }
+    sta::delays_invalid
+    incr hold_swaps $swapped
+    utl::info FLW 972 "Hold round $round: [llength $paths] endpoints within $hold_margin ps, $swapped cells swapped."
+    if {!$swapped} break
+  }
+  report_eco_slack swaps
+
+  # SLEW ON EXTRACTED WIRES
+  # The flow repairs slew on placement and global-route estimates, which read
+  # some nets far lighter than their routed wires: a BUFx24 net of 121 loads
+  # came to 388 ps at FF against an estimate under 256 ps, and four nets that
+  # an SDFHx1 drives over 31 to 93 um to 324-331 ps (run 015). Pins over the
+  # limit less ECO_SLEW_MARGIN percent, read on the extracted parasitics, are
+  # listed here net by net.
+  proc slew_pins { limit } {
+    set_max_transition $limit [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+      set line [string trim $line]
+      if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*" $line] || [regexp {^-+$} $line]} continue
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> pin slew]} {
+        utl::error FLW 962 "Slew report line not understood: $line"
+      }
+      if {$pin ni $pins} {
+        lappend pins $pin
+      }
+    }
+    return $pins
+  }
+
+  # Pins of a net that a buffer may take: inputs of instances.
+  proc net_loads { net } {
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] eq "input"} {
+        lappend loads $pin
+      }
+    }
+    return $loads
+  }
+
+  proc pin_location { pin } {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+
+  # Groups of at most size loads, by halving the longer side of their spread.
+  proc split_loads { loads size } {
+    if {[llength $loads] <= $size} {
+      return [list $loads]
+    }
+    set points {}
+    foreach pin $loads {
+      lappend points [list $pin {*}[pin_location $pin]]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size] \
+      [split_loads [lrange $sorted $half end] $size]]
+  }
+
+  proc centroid { loads } {
+    set x 0.0
+    set y 0.0
+    foreach pin $loads {
+      lassign [pin_location $pin] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    return [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+  }
+
+  set slew_limit 320.0
+  set slew_target [expr {$slew_limit * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+  utl::info FLW 966 "Slew on extracted wires before driver swaps: [llength [slew_pins $slew_limit]] pins over $slew_limit ps."
+
+  # DRIVER SWAPS FOR SLEW
+  # The driver of each net with a pin over the limit less the margin first
+  # moves to the next faster threshold, which keeps the footprint and the
+  # route. A swap that takes a hold path through the driver below the hold
+  # margin is undone.
+  set slew_swaps 0
+  for {set round 0} {$round < 2} {incr round} {
+    set drivers {}
+    foreach pin [slew_pins $slew_target] {
+      set net [get_nets -of_objects [get_pins $pin]]
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        set name [get_full_name [$driver instance]]
+        if {$name ni $drivers} {
+          lappend drivers $name
+        }
+      }
+    }
+    set_max_transition $slew_limit [current_design]
+    set swapped 0
+    foreach name $drivers {
+      if {[swap_vt $name R L]} {
+        set undo {L R}
+      } elseif {[swap_vt $name L SL]} {
+        set undo {SL L}
       } else {
         continue
       }
-      set cell_slack [expr {min([join [lmap pin $pins {get_property $pin slack_max}] ,])}]
-      if {$cell_slack < $setup_margin} {
+      set pins [get_pins -of_objects [get_cells $name] -filter "direction==output"]
+      set cell_hold [expr {min([join [lmap pin $pins {get_property $pin slack_min}] ,])}]
+      if {$cell_hold < $hold_margin} {
         swap_vt $name {*}$undo
         continue
       }
       incr swapped
-      set endpoint_slack [get_property [get_pins $endpoint] slack_min]
-      if {$endpoint_slack >= $hold_margin} break
     }
+    sta::delays_invalid
+    incr slew_swaps $swapped
+    utl::info FLW 967 "Slew round $round: [llength $drivers] drivers of nets over $slew_target ps, $swapped swapped."
+    if {!$swapped} break
   }
-  sta::delays_invalid
-  incr hold_swaps $swapped
-  utl::info FLW 972 "Hold round $round: [llength $paths] endpoints within $hold_margin ps, $swapped cells swapped."
-  if {!$swapped} break
-}
-report_eco_slack swaps
 
-# SLEW ON EXTRACTED WIRES
-# The flow repairs slew on placement and global-route estimates, which read
-# some nets far lighter than their routed wires: a BUFx24 net of 121 loads
-# came to 388 ps at FF against an estimate under 256 ps, and four nets that
-# an SDFHx1 drives over 31 to 93 um to 324-331 ps (run 015). Pins over the
-# limit less ECO_SLEW_MARGIN percent, read on the extracted parasitics, are
-# listed here net by net.
-proc slew_pins { limit } {
-  set_max_transition $limit [current_design]
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*" $line] || [regexp {^-+$} $line]} continue
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> pin slew]} {
-      utl::error FLW 962 "Slew report line not understood: $line"
-    }
-    if {$pin ni $pins} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-# Pins of a net that a buffer may take: inputs of instances.
-proc net_loads { net } {
-  set loads {}
-  foreach pin [get_pins -quiet -of_objects $net] {
-    if {[get_property $pin direction] eq "input"} {
-      lappend loads $pin
-    }
-  }
-  return $loads
-}
-
-proc pin_location { pin } {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set iterm [sta::sta_to_db_pin $pin]
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-# Groups of at most size loads, by halving the longer side of their spread.
-proc split_loads { loads size } {
-  if {[llength $loads] <= $size} {
-    return [list $loads]
-  }
-  set points {}
-  foreach pin $loads {
-    lappend points [list $pin {*}[pin_location $pin]]
-  }
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [split_loads [lrange $sorted $half end] $size]]
-}
-
-proc centroid { loads } {
-  set x 0.0
-  set y 0.0
-  foreach pin $loads {
-    lassign [pin_location $pin] px py
-    set x [expr {$x + $px}]
-    set y [expr {$y + $py}]
-  }
-  return [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
-}
-
-set slew_limit 320.0
-set slew_target [expr {$slew_limit * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
-utl::info FLW 966 "Slew on extracted wires before driver swaps: [llength [slew_pins $slew_limit]] pins over $slew_limit ps."
-
-# DRIVER SWAPS FOR SLEW
-# The driver of each net with a pin over the limit less the margin first
-# moves to the next faster threshold, which keeps the footprint and the
-# route. A swap that takes a hold path through the driver below the hold
-# margin is undone.
-set slew_swaps 0
-for {set round 0} {$round < 2} {incr round} {
-  set drivers {}
+  set over_limit [llength [slew_pins $slew_limit]]
+  set slew_nets {}
   foreach pin [slew_pins $slew_target] {
-    set net [get_nets -of_objects [get_pins $pin]]
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-      set name [get_full_name [$driver instance]]
-      if {$name ni $drivers} {
-        lappend drivers $name
-      }
+    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    if {$net ni $slew_nets} {
+      lappend slew_nets $net
     }
   }
   set_max_transition $slew_limit [current_design]
-  set swapped 0
-  foreach name $drivers {
-    if {[swap_vt $name R L]} {
-      set undo {L R}
-    } elseif {[swap_vt $name L SL]} {
-      set undo {SL L}
-    } else {
-      continue
-    }
-    set pins [get_pins -of_objects [get_cells $name] -filter "direction==output"]
-    set cell_hold [expr {min([join [lmap pin $pins {get_property $pin slack_min}] ,])}]
-    if {$cell_hold < $hold_margin} {
-      swap_vt $name {*}$undo
-      continue
-    }
-    incr swapped
+  utl::info FLW 963 [format "Slew on extracted wires: %d pins over %.0f ps, %d nets with pins over %.0f ps." \
+    $over_limit $slew_limit [llength $slew_nets] $slew_target]
+  # A routed round reroutes the whole die (iterations of 42 to 45 minutes and
+  # 43.5 GB in run 017), so it is started for slew only when a pin is still
+  # over the limit itself after the driver swaps; it then takes every net over
+  # the limit less the margin.
+  if {!$over_limit} {
+    set slew_nets {}
   }
-  sta::delays_invalid
-  incr slew_swaps $swapped
-  utl::info FLW 967 "Slew round $round: [llength $drivers] drivers of nets over $slew_target ps, $swapped swapped."
-  if {!$swapped} break
-}
-
-set over_limit [llength [slew_pins $slew_limit]]
-set slew_nets {}
-foreach pin [slew_pins $slew_target] {
-  set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
-  if {$net ni $slew_nets} {
-    lappend slew_nets $net
-  }
-}
-set_max_transition $slew_limit [current_design]
-utl::info FLW 963 [format "Slew on extracted wires: %d pins over %.0f ps, %d nets with pins over %.0f ps." \
-  $over_limit $slew_limit [llength $slew_nets] $slew_target]
-# A routed round reroutes the whole die (iterations of 42 to 45 minutes and
-# 43.5 GB in run 017), so it is started for slew only when a pin is still
-# over the limit itself after the driver swaps; it then takes every net over
-# the limit less the margin.
-if {!$over_limit} {
-  set slew_nets {}
 }
 
 # HOLD CELLS
-# Hold cells need a routed round, and the cells are sized on placement
-# parasitics, which read hold about 14 ps worse than the extraction (run 015):
-# on run 018's layout, at +0.3 ps after the swaps, the round placed 523 cells.
-# So the round starts for hold only when a pin is below zero on the
-# extraction, and then every pin short of the margin gets a hold cell.
+# Hold cells need a routed round, which reroutes the whole die (run 017), and
+# the cells are sized on placement parasitics, which read hold about 14 ps
+# worse than the extraction (run 015). So they go in only in the hold pass,
+# on the endpoints that the fast corner alone reads below zero after the
+# swaps pass, each with its shortfall against the hold margin.
 set short {}
-if {[sta::worst_slack_cmd min] < 0} {
-  set short [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1]
+if {$eco_pass eq "hold"} {
+  set file [open $::env(ECO_HOLD_ENDS)]
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] eq "" || [string match "#*" $line] || [string match "worst *" $line]} continue
+    if {![regexp {^(\S+)\s+([-0-9.eE+]+)$} $line -> pin slack]} {
+      utl::error FLW 978 "Hold list line not understood: $line"
+    }
+    lappend short $pin [expr {$hold_margin - $slack}]
+  }
+  close $file
+  if {![llength $short]} {
+    utl::error FLW 979 "The hold pass was started with an empty list ($::env(ECO_HOLD_ENDS))."
+  }
 }
 
 # ROUTED EDITS
@@ -320,11 +430,21 @@ if {[llength $slew_nets] || [llength $short]} {
     utl::info FLW 964 "Slew buffers on $net: [llength $loads] loads."
   }
 
-  if {[llength $short]} {
-    free_hold_cells
-    set hold_parasitics -placement
-    set hold_stage eco
-    source [file join [file dirname [info script]] hold.tcl]
+  # Each listed pin gets one hold cell of its own, as flow/hold.tcl gives
+  # them, where the slow corner leaves setup room for it.
+  free_hold_cells
+  set hold_cells 0
+  foreach {pin_name need} $short {
+    set pin [get_pins $pin_name]
+    if {[get_property $pin slack_max] < 3 * $need + 50} {
+      utl::warn FLW 980 [format "No hold cell at %s: setup %.1f ps leaves no room for %.1f ps." \
+        $pin_name [get_property $pin slack_max] $need]
+      continue
+    }
+    set cell [expr {$need > 40 ? "HB4xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
+    incr hold_cells
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_eco_$hold_cells \
+      -net_name hold_eco_net_$hold_cells
   }
 
   # Cells that are new or have another master move; the others are locked.
@@ -383,7 +503,7 @@ if {[llength $slew_nets] || [llength $short]} {
   source [file join [file dirname [info script]] fill.tcl]
   filler_placement $::env(FILL_CELLS)
 }
-utl::info FLW 973 "ECO: $setup_swaps setup swaps, $hold_swaps hold swaps, $slew_swaps slew swaps, [llength $short] endpoints given hold cells, $slew_buffers slew buffers."
+utl::info FLW 973 "ECO $eco_pass pass: $setup_swaps setup swaps, $hold_swaps hold swaps ($twin_swaps to delay twins), $slew_swaps slew swaps, [expr {[llength $short] / 2}] endpoints listed for hold cells, $slew_buffers slew buffers."
 
 report_eco_slack end
 report_checks -path_delay max -corner slow -format end -group_path_count 10
