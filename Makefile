@@ -129,9 +129,10 @@ eco-passes:
 		cp $(STAGE_DIR)/5_4_eco_swaps.odb $(STAGE_DIR)/5_4_eco.odb.partial; \
 	fi
 	$(ECO_CHECK) CORNERS=fast RUN_LOG_NAME_STEM=5_4_eco_check_fast \
-		ECO_CHECK_ODB=$(STAGE_DIR)/5_4_eco.odb.partial ECO_CHECK_OUT=$(ECO_DIR)/hold_fast_final.txt
+		ECO_CHECK_ODB=$(STAGE_DIR)/5_4_eco.odb.partial ECO_CHECK_OUT=$(ECO_DIR)/hold_fast_final.txt & \
 	$(ECO_CHECK) CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_check_slow \
-		ECO_CHECK_ODB=$(STAGE_DIR)/5_4_eco.odb.partial ECO_CHECK_OUT=$(ECO_DIR)/setup_slow_final.txt
+		ECO_CHECK_ODB=$(STAGE_DIR)/5_4_eco.odb.partial ECO_CHECK_OUT=$(ECO_DIR)/setup_slow_final.txt; \
+	status=$$?; wait $$! || status=1; exit $$status
 	mv $(STAGE_DIR)/5_4_eco.odb.partial $(STAGE_DIR)/5_4_eco.odb
 	cp $(STAGE_DIR)/5_4_eco.odb $(STAGE_DIR)/5_route.odb
 
@@ -144,6 +145,10 @@ OWN_CHECKS ?= own-checks
 # The checks run seven at a time, since the routing and DRC checks each hold
 # several GB. Each step's start goes into build/signoff_stages.txt.
 SIGNOFF_JOBS ?= 7
+# A recording run writes its figures into runs/signoff.csv. A release run
+# (SIGNOFF_MODE=--release) instead compares them with the committed record and
+# allows nothing on the pending list.
+SIGNOFF_MODE ?= --record
 STAGE_LOG = $(PROJECT_DIR)/build/signoff_stages.txt
 SIGNOFF_LOG = $(PROJECT_DIR)/build/signoff.log
 
@@ -170,7 +175,7 @@ signoff-checks:
 	cd $(PROJECT_DIR) && status=0; \
 	date -u "+%F %T signoff" >> $(STAGE_LOG); \
 	rm -f $(SIGNOFF_LOG).status; \
-	{ signoff run -j $(SIGNOFF_JOBS) --record signoff/rdu.toml > $(SIGNOFF_LOG) 2>&1; \
+	{ signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) signoff/rdu.toml > $(SIGNOFF_LOG) 2>&1; \
 		echo $$? > $(SIGNOFF_LOG).status; date -u "+%F %T signoff done" >> $(STAGE_LOG); } & \
 	date -u "+%F %T hand-off extraction" >> $(STAGE_LOG); \
 	rm -rf $(HANDOFF_EXTRACT); \

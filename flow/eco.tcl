@@ -435,7 +435,11 @@ if {[llength $slew_nets] || [llength $short]} {
   free_hold_cells
   set hold_cells 0
   foreach {pin_name need} $short {
-    set pin [get_pins $pin_name]
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      utl::warn FLW 981 "No hold cell at $pin_name: not an instance's input pin."
+      continue
+    }
     if {[get_property $pin slack_max] < 3 * $need + 50} {
       utl::warn FLW 980 [format "No hold cell at %s: setup %.1f ps leaves no room for %.1f ps." \
         $pin_name [get_property $pin slack_max] $need]
