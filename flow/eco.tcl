@@ -74,68 +74,88 @@ proc swap_vt { name from to } {
   return 1
 }
 
-# DELAY TWINS
-# A buffer already at the slowest threshold can take the hold cell of the
-# same size, BUFx2 to HB2xp67 (both 0.27 um wide), so that the route stays:
-# the swap is made only where each routed pin's access point lies inside the
-# new cell's pin of the same name and layer. HB2xp67 adds about 33 ps at FF
-# against BUFx2 (run 020).
-array set delay_twin {
-  BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_R
-}
-
-proc access_points_covered { inst target } {
-  set block [ord::get_db_block]
-  set new [[ord::get_db] findMaster $target]
-  if {$new eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set name [[$iterm getMTerm] getName]
-    set mterm [$new findMTerm $name]
-    if {$mterm eq "NULL"} {
-      return 0
-    }
-    set points [$iterm getPrefAccessPoints]
-    if {![llength $points]} {
-      return 0
-    }
-    foreach point $points {
-      lassign [$point getPoint] x y
-      set layer [[$point getLayer] getName]
-      set inside 0
-      foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} continue
-          if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-            set inside 1
-          }
+# CAPTURE CLOCK LEAF
+# Where no data cell of a hold path can be slowed (every one already at the
+# slowest threshold), the buffer that drives the capture register's clock
+# pin moves to the next faster threshold, which keeps its footprint, pins
+# and route, and clocks the leaf's registers a few ps earlier. This is
+# useful skew, used here for hold alone: the swap stands only if the
+# endpoint gains, and if every register on the leaf keeps its output hold
+# at the hold margin and its data inputs' setup at the setup margin.
+# Run 018's one miss, scan_in[5] through its port buffer (RVT) to the scan
+# input of an RVT flop, had no data cell left to slow: its leaf buffer from
+# LVT to SLVT took it from -0.03 to +2.46 ps at FF alone (run 020). A
+# same-size hold cell in place of the port buffer was tried first and
+# opened the net, since the route met the old cell's output pin outside the
+# new one's (run 020).
+proc leaf_slacks { net } {
+  set hold 1e9
+  set setup 1e9
+  foreach sink [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    foreach pin [get_pins -of_objects [$sink instance]] {
+      set direction [get_property $pin direction]
+      if {$direction eq "output"} {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack]} {
+          set hold [expr {min($hold, $slack)}]
+        }
+      } elseif {$direction eq "input" && ![get_property $pin is_clock]} {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack]} {
+          set setup [expr {min($setup, $slack)}]
         }
       }
-      if {!$inside} {
-        return 0
-      }
     }
   }
-  return 1
+  return [list $hold $setup]
 }
 
-# Returns the master to go back to, or "" where no twin fits.
-proc swap_delay_twin { name } {
-  global delay_twin
-  set cell [get_cells $name]
-  set master [get_property $cell ref_name]
-  if {![info exists delay_twin($master)]} {
-    return ""
+proc swap_capture_leaf { endpoint } {
+  global hold_margin setup_margin
+  set pin [get_pins -quiet $endpoint]
+  if {$pin eq ""} {
+    return 0
   }
-  set inst [[ord::get_db_block] findInst $name]
-  if {![access_points_covered $inst $delay_twin($master)]} {
-    return ""
+  set clock_pins {}
+  foreach other [get_pins -of_objects [$pin instance] -filter "direction==input"] {
+    if {[get_property $other is_clock]} {
+      lappend clock_pins $other
+    }
   }
-  replace_cell $cell $delay_twin($master)
-  return $master
+  # Registers only: a macro with several clock pins is left alone.
+  if {[llength $clock_pins] != 1} {
+    return 0
+  }
+  set clock_pin [lindex $clock_pins 0]
+  set net [get_nets -of_objects $clock_pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    return 0
+  }
+  set name [get_full_name [$driver instance]]
+  if {![string match BUF* [get_property [$driver instance] ref_name]]} {
+    return 0
+  }
+  set before [get_property $pin slack_min]
+  if {$before >= $hold_margin} {
+    return 0
+  }
+  if {[swap_vt $name R L]} {
+    set undo {L R}
+  } elseif {[swap_vt $name L SL]} {
+    set undo {SL L}
+  } else {
+    return 0
+  }
+  lassign [leaf_slacks $net] hold setup
+  set after [get_property $pin slack_min]
+  if {$after <= $before || $hold < $hold_margin || $setup < $setup_margin} {
+    swap_vt $name {*}$undo
+    return 0
+  }
+  utl::info FLW 977 [format "Hold: clock leaf %s to %s for %s, %.2f to %.2f ps; leaf registers' worst output hold %.1f ps, input setup %.1f ps." \
+    $name [get_property [$driver instance] ref_name] $endpoint $before $after $hold $setup]
+  return 1
 }
 
 report_eco_slack start
@@ -144,7 +164,7 @@ report_checks -path_delay min -corner fast -format end -group_path_count 10
 
 set setup_swaps 0
 set hold_swaps 0
-set twin_swaps 0
+set leaf_swaps 0
 set slew_swaps 0
 set slew_nets {}
 if {$eco_pass eq "swaps"} {
@@ -178,11 +198,11 @@ if {$eco_pass eq "swaps"} {
 
   # HOLD BY THRESHOLD SWAPS
   # Cells on paths short of the hold margin at either corner are moved to the
-  # next slower threshold, nearest the endpoint first, and a buffer already at
-  # the slowest threshold to its delay twin. A swap that takes any setup path
-  # of the cell below the setup margin is undone.
+  # next slower threshold, nearest the endpoint first. A swap that takes any
+  # setup path of the cell below the setup margin is undone. An endpoint none
+  # of whose data cells could move in a round tries its clock leaf.
   set hold_swaps 0
-  set twin_swaps 0
+  set leaf_swaps 0
   for {set round 0} {$round < 6} {incr round} {
     set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1]
     if {![llength $paths]} break
@@ -193,34 +213,33 @@ if {$eco_pass eq "swaps"} {
     }
     set swapped 0
     foreach {endpoint cells} $ends {
+      set met 0
+      set moved 0
       foreach name $cells {
         set pins [get_pins -of_objects [get_cells $name] -filter "direction==output"]
-        set twin ""
         if {[swap_vt $name SL L]} {
           set undo {L SL}
         } elseif {[swap_vt $name L R]} {
           set undo {R L}
-        } elseif {[set twin [swap_delay_twin $name]] ne ""} {
-          set undo {}
         } else {
           continue
         }
         set cell_slack [expr {min([join [lmap pin $pins {get_property $pin slack_max}] ,])}]
         if {$cell_slack < $setup_margin} {
-          if {$twin ne ""} {
-            replace_cell [get_cells $name] $twin
-          } else {
-            swap_vt $name {*}$undo
-          }
+          swap_vt $name {*}$undo
           continue
         }
-        if {$twin ne ""} {
-          incr twin_swaps
-          utl::info FLW 977 "Hold: $name from $twin to [get_property [get_cells $name] ref_name]."
-        }
         incr swapped
+        incr moved
         set endpoint_slack [get_property [get_pins $endpoint] slack_min]
-        if {$endpoint_slack >= $hold_margin} break
+        if {$endpoint_slack >= $hold_margin} {
+          set met 1
+          break
+        }
+      }
+      if {!$met && !$moved && [swap_capture_leaf $endpoint]} {
+        incr swapped
+        incr leaf_swaps
       }
     }
     sta::delays_invalid
@@ -507,7 +526,7 @@ if {[llength $slew_nets] || [llength $short]} {
   source [file join [file dirname [info script]] fill.tcl]
   filler_placement $::env(FILL_CELLS)
 }
-utl::info FLW 973 "ECO $eco_pass pass: $setup_swaps setup swaps, $hold_swaps hold swaps ($twin_swaps to delay twins), $slew_swaps slew swaps, [expr {[llength $short] / 2}] endpoints listed for hold cells, $slew_buffers slew buffers."
+utl::info FLW 973 "ECO $eco_pass pass: $setup_swaps setup swaps, $hold_swaps hold swaps ($leaf_swaps clock leaves), $slew_swaps slew swaps, [expr {[llength $short] / 2}] endpoints listed for hold cells, $slew_buffers slew buffers."
 
 report_eco_slack end
 report_checks -path_delay max -corner slow -format end -group_path_count 10
