@@ -10,7 +10,7 @@ rdu,core_area_um2,30674.6
 rdu,die_area_um2,32181.8
 rdu,excepted_endpoints,88
 rdu,exceptions,18
-rdu,hold_slack_ns,-3.2e-05
+rdu,hold_slack_ns,0.002437
 rdu,max_delays_ns,11.111
 rdu,period_ns,1.111
 rdu,power_mw,52.7726
