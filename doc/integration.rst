@@ -4,9 +4,8 @@ Moorhen-RDU integration notes
 Moorhen-RDU is a flat hard macro of 152.187 um by 211.462 um (32,182 um2) on ASAP7, one slice of the
 chip's 32, built for 900 MHz on ``clk``. These notes say what the level above must provide and what
 it can rely on. Ports and registers are specified in ``doc/interface.rst``, the schedule and budgets
-in ``doc/plan.rst``. Figures name the run that gave them. Run 015 (``runs/015_release_signoff.rst``, layout of commit
-50ea285) is the layout these notes were written against. It is not signed off: the README lists its
-two misses.
+in ``doc/plan.rst``. Figures name the run that gave them. Run 020 (``runs/020_eco_one_corner.rst``, layout of commit
+4f9bd00, SIGNOFF PASS) is the layout these notes cite. It is not yet a release (README).
 
 Views
 -----
@@ -44,9 +43,9 @@ Clocks
   needs no relation between them.
 - The block's own insertion delay from the pin to its registers is part of its port budgets. The chip
   tree must deliver the pin edge of every slice at the same time within the chip's own skew budget.
-  In run 015 the mean arrival at the port registers of ``clk`` is 417.5 ps at SS, 309.7 ps at TT and
-  249.0 ps at FF, with every port register within 49.8 ps of it at SS; the channel registers see 403 to
-  509 ps at SS, and ``reg_clk``'s registers 114 to 127 ps (sign-off's clocks check and
+  In run 020 the mean arrival at the port registers of ``clk`` is 409.4 ps at SS, 304.5 ps at TT and
+  245.1 ps at FF, with every port register within 42.4 ps of it at SS; the channel registers see 394 to
+  483 ps at SS, and ``reg_clk``'s registers 115 to 128 ps (sign-off's clocks check and
   ``scripts/physical_report.py``).
 
 Resets
@@ -68,17 +67,17 @@ Port budgets
 Every budget counts from the mean arrival of the block's own clock at its registers. An input budget
 is the time the block needs after that reference edge, and an output budget is the time it uses.
 
-=============== ======================================== ========== ========== ======
-Interface       Ports                                    Budget     Clock      Modes
-=============== ======================================== ========== ========== ======
-product         ``prod_valid``, ``prod_value``,          445 ps     ``clk``    func
+=============== ======================================== ========== =========== ======
+Interface       Ports                                    Budget     Clock       Modes
+=============== ======================================== ========== =========== ======
+product         ``prod_valid``, ``prod_value``,          445 ps     ``clk``     func
                 ``prod_row``, ``prod_last``,
                 ``prod_ready``
-result          ``res_*``                                555 ps     ``clk``    func
+result          ``res_*``                                555 ps     ``clk``     func
 register        ``reg_*``                                5 ns       ``reg_clk`` func
-resets, scan    ``rst_n``, ``scan_*``                    555 ps     ``clk``    func
-every port                                               5 ns       both       shift
-=============== ======================================== ========== ========== ======
+resets, scan    ``rst_n``, ``scan_*``                    555 ps     ``clk``     func
+every port                                               5 ns       both        shift
+=============== ======================================== ========== =========== ======
 
 ``rst_n`` and ``reg_rst_n`` are bounded to one period of their domain's clock and have no hold check.
 
@@ -86,19 +85,19 @@ Scan
 ----
 
 The block has 17 scan chains, 16 on ``clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one on
-``reg_clk`` (``scan_in[16]`` to ``scan_out[16]``). In run 015 the ``clk`` chains hold 1,200 flops each
+``reg_clk`` (``scan_in[16]`` to ``scan_out[16]``). In run 020 the ``clk`` chains hold 1,200 flops each
 but one of 1,199, and the ``reg_clk`` chain 26: 19,225 flops, and 42,247 bits shifted through without
 an error in the flush simulation of the final netlist (``scripts/scan_flush.py``). Each chain's flops share one clock gate group, so
 a chain never crosses between a gated and a free-running clock. Every scan port has a buffer of its
 own at the pin.
 
-============ ============ ============ ==================================================
+============ ============= ============ ==================================================
 Mode         ``scan_mode`` ``scan_en``  Resets
-============ ============ ============ ==================================================
-functional   0            0            as the system drives them
-shift        1            1            ``rst_n`` and ``reg_rst_n`` held high
-capture      1            0            ``rst_n`` and ``reg_rst_n`` high
-============ ============ ============ ==================================================
+============ ============= ============ ==================================================
+functional   0             0            as the system drives them
+shift        1             1            ``rst_n`` and ``reg_rst_n`` held high
+capture      1             0            ``rst_n`` and ``reg_rst_n`` high
+============ ============= ============ ==================================================
 
 In ``scan_mode`` the reset synchronizers are bypassed, so the reset pins act directly on the flops.
 ``shift.sdc`` times the shift mode at 100 MHz on both clocks.
@@ -125,7 +124,7 @@ The supply pins are the block's M9 straps (VDD and VSS, 1.6 um wide on a 21.6 um
 grid must land. Below them lie M8 straps on the same pitch, M7 links under the M9 straps, M5 and M6
 straps at 5.4 um and M1/M2 followpins. Each SRAM has M5 straps over its M4 supply rails.
 
-The static IR drop of the block alone, from its M9 pins, is 1.86% on VDD and 1.82% on VSS in run 015
+The static IR drop of the block alone, from its M9 pins, is 1.86% on VDD and 1.83% on VSS in run 020
 (sign-off's ir check at the workload's power, with the SRAMs at 1.5 mW each, so an estimate). The
 requirement of 3% per rail covers the whole path from the chip's bumps to the cells, so the chip grid
 must keep its own drop to the block's M9 pins within 3% minus the block's figure, about 1.1%.

@@ -306,12 +306,17 @@ Timing closure
   setup-critical branch.
 - Hold is repaired with 10 ps to spare.
 - The ECO stage (``make eco``, ``flow/eco.tcl``) runs on the routed database before the finish stage,
-  with sign-off's own extraction at the slow and fast corners and the sign-off derates. Cells on
-  paths within 5 ps of a setup or hold miss change threshold (faster for setup, slower for hold). A
-  swap keeps the footprint and the pins, so the route and the parasitics stay valid. Only when a pin
-  still has negative hold on the extraction do the endpoints short of the margin get hold cells,
-  placed and routed incrementally. The cells are sized on placement parasitics, which read hold about
-  14 ps worse than the extraction, and in run 018 a round started at +0.3 ps put in 523 cells.
+  with sign-off's own extraction and the sign-off derates. With the slow and fast corners loaded
+  together, cells on paths within 5 ps of a setup or hold miss change threshold (faster for setup,
+  slower for hold). A swap keeps the footprint and the pins, so the route and the parasitics stay
+  valid. Where no data cell of a hold path can be slowed, the buffer that drives the capture
+  register's clock pin moves to a faster threshold (useful skew, for hold only), and stays only if the
+  endpoint gains and every register on that leaf keeps 5 ps of output hold and 5 ps of input setup.
+  The result is then read at each corner alone (``flow/eco_check.tcl``), as sign-off reads it: with
+  both corners loaded, the port budgets count from a register near the mean arrival at both corners,
+  and in run 018 that read a scan input's hold at +0.30 ps where sign-off read -0.03 ps (run 020).
+  Only endpoints that the fast corner alone reads below zero get hold cells, placed and routed in a
+  second pass; that round reroutes the whole die (about two hours, run 017).
 - Data slew is held under the 320 ps limit in three places. The flow's ``repair_design`` works to the
   limit less 20% (``SLEW_MARGIN``), since in run 015 the placement estimate read the worst routed nets
   16 to 20% under their extracted slew. The flow's constraints (``constraints/flow.sdc``, not the

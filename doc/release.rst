@@ -1,11 +1,13 @@
 Moorhen-RDU release 1.0
 =======================
 
-Release 1.0 is not made. The latest release run, run 018 (``runs/018_release_signoff.rst``, layout of
-commit 868e5a8), ended with one miss: hold at FF by 0.03 ps on one scan input path, which stands in
-``signoff/pending``. The views below are built from that layout by the same run and are the candidates
-for the release. They are not for hand-off until a release run signs off and ``signoff run --release``
-passes on it.
+Release 1.0 is not made. Run 020 (``runs/020_eco_one_corner.rst``, layout of commit 4f9bd00) ended
+SIGNOFF PASS with every own script passing, but its layout comes from run 018's routed database with
+the ECO stage onward run again, not from one ``make signoff`` from a clean checkout, and ``signoff run
+--release`` has not been completed on it. The release run is ``make signoff SIGNOFF_MODE=--release``
+from a clean checkout of the release commit, which compares its figures with run 020's record
+(``runs/signoff.csv``). The views below, built from run 020's layout, are the candidates for the
+release.
 
 Views
 -----
@@ -41,14 +43,12 @@ and is an estimate, in the views' notes as in the README.
 Figures
 -------
 
-Run 018's figures are in the README's target table and in ``runs/signoff.csv``: setup +13.0 ps at SS
-in func, hold -0.03 ps at FF (the listed miss), the adder loop +262.9 ps or more at SS, clock slew
-49.6 ps at TT, IR drop 1.86% on the worse rail, 52.77 mW in sign-off's workload at TT, idle power ratio 1.36%, die 32,182 um2.
+Run 020's figures are in the README's target table and in ``runs/signoff.csv``: setup +13.0 ps at SS
+in func, hold +2.4 ps at FF, the adder loop +262.9 ps or more at SS, clock slew 49.6 ps at TT, IR drop
+1.86% on the worse rail, 52.77 mW in sign-off's workload at TT, idle power ratio 1.36%, die 32,182 um2.
 
 Listed misses
 -------------
 
-- slack: hold at FF misses by 0.03 ps on one of 39,425 endpoints in func and in shift, from
-  ``scan_in[5]`` through its port buffer to the scan input of a skid flop of channel 0. The ECO stage
-  read that path at +0.30 ps with both corners in one session. The fix is for the stage to read hold
-  at the fast corner alone. It is not yet made.
+None in ``signoff/pending``. Open: the release run from a clean checkout, and ``signoff run
+--release``.

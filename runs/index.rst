@@ -25,6 +25,8 @@ Run Purpose                  Stage        WNS ps   TNS ns    Hold ps  Overflow  
 015 release run              sign-off     +12.3     0.000     +5.2     0         0     15,930    50ea285
 016 names, slew margin       global route +21.5*    0.000     +8.9*    0         n/a   n/a       3d6de6f
 018 release run              sign-off     +13.0     0.000     -0.03    0         0     15,966    868e5a8
+020 ECO same-size hold cell  sign-off     +13.0     0.000     -21.3    0         0     15,966    64186ea
+020 ECO clock leaf, PASS     sign-off     +13.0     0.000     +2.4     0         0     15,966    4f9bd00
 === ======================== ============ ======== ========= ======== ========= ===== ========= =======
 
 Records: ``001_channel_count.rst``, ``002_mutants.rst`` (bench only), ``003_place_four_channels.rst``,
@@ -33,6 +35,7 @@ Records: ``001_channel_count.rst``, ``002_mutants.rst`` (bench only), ``003_plac
 ``011_first_signoff.rst`` (signoff's own timing on extracted parasitics; DRC is the router's count),
 ``012_survivors_and_faults.rst`` (bench only), ``013_converged_route.rst``, ``014_eco_stage.rst``
 (ECO script's figures on sign-off's extraction, worst of SS and FF), ``015_release_signoff.rst``, ``016_names_and_slew_margin.rst`` (8 threads, judging only),
-``017_eco_slew_round.rst``, ``018_release_signoff.rst``, ``019_survivor_27_proof.rst`` (proof only).
+``017_eco_slew_round.rst``, ``018_release_signoff.rst``, ``019_survivor_27_proof.rst`` (proof only), ``020_eco_one_corner.rst`` (ECO stage onward on run 018's
+routed database; the first pass opened a net, lvs and routing failed).
 (*) Hold with both corners loaded in the flow's session, not at FF alone; for 013 and 014, the ECO
 script's reading of sign-off's extraction, worst of SS and FF.

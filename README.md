@@ -8,11 +8,12 @@ Area-Efficient Reduction Circuits on FPGAs", Section 3). A round-robin merge sen
 one result port, and a register port on its own 100 MHz clock holds enables and status. The block is
 built flat on ASAP7 at 900 MHz, 152.187 um by 211.462 um.
 
-<img src="runs/run018_routed.png" alt="Routed layout of run 018" width="260">
+<img src="runs/run018_routed.png" alt="Routed layout of run 020" width="260">
 
-The routed layout of run 018, drawn by `scripts/layout_picture.py` from its DEF: channels 0, 1 and 2
+The routed layout of run 020, drawn by `scripts/layout_picture.py` from its DEF: channels 0, 1 and 2
 in orange, blue and green, SRAMs in black, shared logic, clock-tree and hold buffers in grey, fill in
-light grey.
+light grey. The drawing equals run 018's byte for byte (the file keeps that run's name), since the two
+layouts differ only in twelve cells' thresholds.
 
 The ports and registers are specified in [doc/interface.rst](doc/interface.rst), the schedule, clocking,
 floorplan, budgets and timing closure in [doc/plan.rst](doc/plan.rst), the design review with the test
@@ -22,29 +23,24 @@ for each finding in [doc/design_review.rst](doc/design_review.rst), what the lev
 
 ## Status
 
-The block is **not signed off**. Run 018 is the latest release run, on the layout of commit 868e5a8
-([runs/018](runs/018_release_signoff.rst)). Its sign-off run ended **SIGNOFF FAIL** on one check: hold at FF
-misses by 0.03 ps on one of 39,425 endpoints, a scan input port (`scan_in[5]`) through its port buffer
-to a flop's scan input, in both modes. Every other check passed or was N/A with its reason, among them
-rtl and electrical, run 015's two misses.
+Run 020 signed off: **SIGNOFF PASS** (29 checks passed, the rest not applicable with their reasons),
+on the layout of commit 4f9bd00 ([runs/020](runs/020_eco_one_corner.rst)), with every own script
+passing beside it. It is **not yet a release**: the layout was not built by one `make signoff` from a
+clean checkout, and `signoff run --release` has not been completed on it.
 
-Run 018 built the layout from a clean clone of commit 5264bc2 with an empty build folder: synthesis
-that names every flop after its register, the flow's slew margin and fanout limit, a converged
-detailed route (0 violations after eight iterations, 3 h 2 min on 14 threads), then the ECO stage on
-sign-off's own extraction, which read no pin over the slew limit. The stage's hold branch then began a
-routed round at +0.3 ps of hold, which would have rerouted the die for about two hours, so the run was
-stopped, the stage changed to start that round only for negative hold (commit 868e5a8), and the ECO
-script, the finish stage and `make signoff-checks` ran again on the same routed database and
-extraction. The stages before the ECO stage have the same inputs at 868e5a8 as at 5264bc2.
+Run 020 took run 018's routed database (a clean clone of 5264bc2 with a converged detailed route; no
+input of the stages up to the route has changed since) and ran the ECO stage of 4f9bd00, the finish
+stage and `make signoff-checks` on it, reusing run 018's ECO extraction of the same database. Run 018
+had missed hold at FF by 0.03 ps on `scan_in[5]`, which the ECO stage read at +0.30 ps with both
+corners loaded: its port budgets then count from a compromise reference register, not the one nearest
+the fast corner's mean as in sign-off. The stage now reads each corner alone as sign-off does
+(`flow/eco_check.tcl`), and where no data cell of a hold path can be slowed it moves the capture
+register's clock leaf buffer to a faster threshold (LVT to SLVT, +2.44 ps at FF). A first try in run
+020, a same-size hold cell in place of the port buffer, opened the net (sign-off's lvs and routing
+failed) and was withdrawn.
 
-The hold miss stands in `signoff/pending`. The ECO stage read +0.3 ps worst hold on the same
-extraction, with both corners in one session. Sign-off picks the port budgets' reference register at
-each corner, and a different one at SS and at FF, so the likely cause is that the ECO session takes one
-reference for both; the fix is for the ECO stage to read hold at the fast corner alone. It is not yet
-made or run.
-
-The figures below are run 018's, from the layout of commit 868e5a8, unless the row
-names another run; the run's main figures are in `runs/signoff.csv`.
+The figures below are run 020's, from the layout of commit 4f9bd00, unless the row names another run;
+the run's main figures are in `runs/signoff.csv`.
 
 RTL freeze: the RTL is frozen at commit dba1257 (`rtl/`, unchanged since). A later RTL change needs a
 reason from a report, a review or a failing test, recorded in `runs/`. The die outline follows from 54%
@@ -54,31 +50,31 @@ register's name (628dcc7, 102,771 cells). `die_area_um2` of at most 32,477 is a 
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | +13.0 ps (func) in signoff's timing on extracted parasitics | [runs/018](runs/018_release_signoff.rst) |
-| hold, func | slack >= 0 at every corner | **-0.03 ps at FF** on one endpoint (scan_in[5] to a scan input), +5.9 at TT, +12.7 at SS | [runs/018](runs/018_release_signoff.rst) |
-| shift mode at 100 MHz | slack >= 0 | setup +4,485.3 ps at SS, hold -0.03 ps at FF (the same endpoint) | [runs/018](runs/018_release_signoff.rst) |
-| adder loop, setup at SS (result register through the operand select into the first stage) | slack >= 0 | +302.6, +284.6 and +262.9 ps in channels 0, 1 and 2, skew -14.3, -0.4 and +11.7 ps; hold at FF +10.7, +14.5, +15.4 ps (`scripts/physical_report.py`) | [runs/018](runs/018_release_signoff.rst) |
-| channel trees, insertion and skew at SS | as small as the binding paths allow (plan, Timing closure) | 394 to 483 ps, skew 61.3 to 81.0 ps; free-running registers 460 to 477 ps | [runs/018](runs/018_release_signoff.rst) |
-| clock slew | at most 60 ps at TT | 49.6 ps at TT on the worst of 19,760 clock pins (`scripts/physical_report.py`); the clocks check passes | [runs/018](runs/018_release_signoff.rst) |
-| port registers against the mean arrival | signoff's allowance | 42.4 ps at SS against 55.6 ps (5% of the period) (signoff's clocks check) | [runs/018](runs/018_release_signoff.rst) |
-| data slew | at most 320 ps (Liberty) | no pin over 320 ps at any corner (electrical passes); on the extraction the ECO stage read no net over 288 ps | [runs/018](runs/018_release_signoff.rst) |
-| throughput, lowest channel | 1000 products per kcycle | 1000 | [runs/018](runs/018_release_signoff.rst) |
-| drain latency, last product to last sum | at most 133 cycles | 124 in the workload | [runs/018](runs/018_release_signoff.rst) |
-| cells | planned about 50,000, ceiling 100,000 (x1.5 at synthesis) | 106,203 placed cells with taps, clock and hold buffers (`scripts/physical_report.py`); 102,777 cells at synthesis (size passes) | [runs/018](runs/018_release_signoff.rst) |
-| die area | at most 32,477 um2 | 32,182 um2 (152.187 x 211.462 um) | [runs/018](runs/018_release_signoff.rst) |
-| utilization | 54% at the floorplan | 57.0% of the core after routing | [runs/018](runs/018_release_signoff.rst) |
-| SLVT share | at most 25% of cells | 0.52% (553 of 106,203) | [runs/018](runs/018_release_signoff.rst) |
-| static IR drop | at most 3% per rail | 1.86% on the worse rail, from the M9 pins (*estimate*: SRAMs at 1.5 mW each) | [runs/018](runs/018_release_signoff.rst) |
-| power | recorded | 52.77 mW in signoff's workload at TT (*estimate*: the SRAMs at 1.5 mW each); 64.97 mW in the idle-ratio script's sustained window, 29.83 mW of it in the SRAMs | [runs/018](runs/018_release_signoff.rst) |
-| idle power ratio | at most 15% | 1.36% at TT: standard cells 0.479 mW idle against 35.14 mW sustained (`scripts/idle_ratio.py`, extracted parasitics, final netlist's activity) | [runs/018](runs/018_release_signoff.rst) |
+| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | +13.0 ps (func) in signoff's timing on extracted parasitics | [runs/020](runs/020_eco_one_corner.rst) |
+| hold, func | slack >= 0 at every corner | +2.4 ps at FF (scan_in[5] to a scan input), +8.8 at TT, +18.6 at SS | [runs/020](runs/020_eco_one_corner.rst) |
+| shift mode at 100 MHz | slack >= 0 | setup +4,486.9 ps at SS, hold +2.4 ps at FF | [runs/020](runs/020_eco_one_corner.rst) |
+| adder loop, setup at SS (result register through the operand select into the first stage) | slack >= 0 | +302.6, +284.6 and +262.9 ps in channels 0, 1 and 2, skew -14.3, -0.4 and +11.7 ps; hold at FF +10.7, +14.5, +15.4 ps (`scripts/physical_report.py`) | [runs/020](runs/020_eco_one_corner.rst) |
+| channel trees, insertion and skew at SS | as small as the binding paths allow (plan, Timing closure) | 394 to 483 ps, skew 61.3 to 81.0 ps; free-running registers 460 to 477 ps | [runs/020](runs/020_eco_one_corner.rst) |
+| clock slew | at most 60 ps at TT | 49.6 ps at TT on the worst of 19,760 clock pins (`scripts/physical_report.py`); the clocks check passes | [runs/020](runs/020_eco_one_corner.rst) |
+| port registers against the mean arrival | signoff's allowance | 42.4 ps at SS against 55.6 ps (5% of the period) (signoff's clocks check) | [runs/020](runs/020_eco_one_corner.rst) |
+| data slew | at most 320 ps (Liberty) | no pin over 320 ps at any corner (electrical passes); on the extraction the ECO stage read no net over 288 ps | [runs/020](runs/020_eco_one_corner.rst) |
+| throughput, lowest channel | 1000 products per kcycle | 1000 | [runs/020](runs/020_eco_one_corner.rst) |
+| drain latency, last product to last sum | at most 133 cycles | 124 in the workload | [runs/020](runs/020_eco_one_corner.rst) |
+| cells | planned about 50,000, ceiling 100,000 (x1.5 at synthesis) | 106,203 placed cells with taps, clock and hold buffers (`scripts/physical_report.py`); 102,777 cells at synthesis (size passes) | [runs/020](runs/020_eco_one_corner.rst) |
+| die area | at most 32,477 um2 | 32,182 um2 (152.187 x 211.462 um) | [runs/020](runs/020_eco_one_corner.rst) |
+| utilization | 54% at the floorplan | 57.0% of the core after routing | [runs/020](runs/020_eco_one_corner.rst) |
+| SLVT share | at most 25% of cells | 0.52% (554 of 106,203) | [runs/020](runs/020_eco_one_corner.rst) |
+| static IR drop | at most 3% per rail | 1.86% on the worse rail, from the M9 pins (*estimate*: SRAMs at 1.5 mW each) | [runs/020](runs/020_eco_one_corner.rst) |
+| power | recorded | 52.77 mW in signoff's workload at TT (*estimate*: the SRAMs at 1.5 mW each); 64.97 mW in the idle-ratio script's sustained window, 29.83 mW of it in the SRAMs | [runs/020](runs/020_eco_one_corner.rst) |
+| idle power ratio | at most 15% | 1.36% at TT: standard cells 0.479 mW idle against 35.14 mW sustained (`scripts/idle_ratio.py`, extracted parasitics, final netlist's activity) | [runs/020](runs/020_eco_one_corner.rst) |
 | detailed route | converged, no violations | 0 violations after 8 iterations (38,748, 6,162, 4,623, 155, 13, 1, 1, 0), 3 h 2 min on 14 threads, 40.8 GB | [runs/018](runs/018_release_signoff.rst) |
-| DRC, LVS | clean | DRC passes (0 violations; 33,819 markers in the rules that stock blocks break too, not judged); LVS passes (metal and vias traced, no device extraction in the kit) | [runs/018](runs/018_release_signoff.rst) |
-| equivalence with the RTL | proved | equiv and rtl pass | [runs/018](runs/018_release_signoff.rst) |
-| scan | 17 chains shift clean | 17 chains (15 of 1,200, one of 1,199, one of 26), 42,247 bits, no error; every scan port buffered (electrical's port-buffer item passes) | [runs/018](runs/018_release_signoff.rst) |
-| no unknown control output after reset | none | 501 samples, none unknown (`scripts/xcheck.py`) | [runs/018](runs/018_release_signoff.rst) |
-| coverage | 90% lines and branches | passes; 99.7% lines, 99.6% branches | [runs/018](runs/018_release_signoff.rst) |
-| mutants | 85% of 30, 70% of 20 control | passes; 93.3% of all, 85% of control; survivor 27 proved unreachable | [runs/018](runs/018_release_signoff.rst), [runs/019](runs/019_survivor_27_proof.rst) |
-| planted faults | every one caught | 5 of 5 caught | [runs/018](runs/018_release_signoff.rst) |
+| DRC, LVS | clean | DRC passes (0 violations; 33,819 markers in the rules that stock blocks break too, not judged); LVS passes (metal and vias traced, no device extraction in the kit) | [runs/020](runs/020_eco_one_corner.rst) |
+| equivalence with the RTL | proved | equiv and rtl pass | [runs/020](runs/020_eco_one_corner.rst) |
+| scan | 17 chains shift clean | 17 chains (15 of 1,200, one of 1,199, one of 26), 42,247 bits, no error; every scan port buffered (electrical's port-buffer item passes) | [runs/020](runs/020_eco_one_corner.rst) |
+| no unknown control output after reset | none | 501 samples, none unknown (`scripts/xcheck.py`) | [runs/020](runs/020_eco_one_corner.rst) |
+| coverage | 90% lines and branches | passes; 99.7% lines, 99.6% branches | [runs/020](runs/020_eco_one_corner.rst) |
+| mutants | 85% of 30, 70% of 20 control | passes; 93.3% of all, 85% of control; survivor 27 proved unreachable | [runs/020](runs/020_eco_one_corner.rst), [runs/019](runs/019_survivor_27_proof.rst) |
+| planted faults | every one caught | 5 of 5 caught | [runs/020](runs/020_eco_one_corner.rst) |
 
 Figures marked *estimate* rest on the SRAM's Liberty view, which the kit gives at the typical corner
 only: sign-off times the SRAM pins at SS and FF from that view with a 10% derate, and the power
@@ -87,17 +83,20 @@ configuration counts 1.5 mW for each SRAM. Every path into or out of an SRAM is 
 Closed: the specification and review table, the reference model and its vectors, the RTL at three
 channels (frozen), the testbench with coverage and mutants in CI, every mutant survivor answered
 (survivor 27 by a proof, runs/019), five planted faults, the constraints by mode, the flow from a clean
-checkout to GDS with a converged detailed route and a scripted ECO stage on sign-off's own extraction,
-the register names (the rtl check passes), data slew after routing (the electrical check passes),
-clock slew at TT, port buffers on every scan port, setup after routing in both modes at every corner,
-routing, DRC and LVS, the loop's timing and the idle ratio measured on the routed layout, the own
-scripts, and the hand-off views with their checks.
+checkout to GDS with a converged detailed route and a scripted ECO stage on sign-off's own extraction
+read at each corner alone, the register names, data and clock slew, port buffers on every scan port,
+setup and hold in both modes at every corner, routing, DRC and LVS, the loop's timing and the idle
+ratio on the routed layout, the own scripts, the hand-off views with their checks, and SIGNOFF PASS on
+the layout of 4f9bd00 (run 020). `signoff/pending` is empty.
 
-Open: hold at FF on one scan input path, by 0.03 ps (run 018, `signoff/pending`), whose fix in the ECO
-stage is not yet made, and with it the sign-off and release 1.0. A whole `make signoff` here takes
-about 5 h 50 min (4 h 50 min to GDS and an hour of sign-off in run 018), and `signoff run --release`
-after it about another hour, which with the 48 GB of this machine cannot run beside the recording run.
-`doc/integration.rst` and parts of `doc/plan.rst` still cite run 015's figures.
+Open: release 1.0. It needs one `make signoff SIGNOFF_MODE=--release` from a clean checkout of the
+release commit, which compares its figures with the committed record of run 020 and allows nothing
+open; it takes about 5 h 50 min here (run 018: 4 h 50 min to GDS, an hour of sign-off) and has not
+been run. `signoff run --release` on run 020's layout was started after the record was committed and
+had not ended at this commit. Hold at FF stands at +2.4 ps, under the ECO stage's own 5 ps margin; the
+stage's hold pass (hold cells with a routed round) has never run to its end. The adder-loop table and
+the tree targets in `doc/plan.rst` (Timing closure) still cite run 015's layout; run 020's loop
+figures are in the table above.
 
 The channel count was set to 3 from the first synthesis, the value in the accepted range of 3 to 5
 nearest to the planned 50,000 cells; the plan's size is corrected to about 105,000 cells with six SRAMs.
