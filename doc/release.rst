@@ -3,8 +3,8 @@ Moorhen-RDU release 1.0
 
 Release 1.0 is not made. Run 020 (``runs/020_eco_one_corner.rst``, layout of commit 4f9bd00) ended
 SIGNOFF PASS with every own script passing, but its layout comes from run 018's routed database with
-the ECO stage onward run again, not from one ``make signoff`` from a clean checkout, and ``signoff run
---release`` has not been completed on it. The release run is ``make signoff SIGNOFF_MODE=--release``
+the ECO stage onward run again, not from one ``make signoff`` from a clean checkout. ``signoff run --release`` passed on it (30
+checks passed, the record check 21 of 21). The release run is ``make signoff SIGNOFF_MODE=--release``
 from a clean checkout of the release commit, which compares its figures with run 020's record
 (``runs/signoff.csv``). The views below, built from run 020's layout, are the candidates for the
 release.
@@ -50,5 +50,4 @@ in func, hold +2.4 ps at FF, the adder loop +262.9 ps or more at SS, clock slew 
 Listed misses
 -------------
 
-None in ``signoff/pending``. Open: the release run from a clean checkout, and ``signoff run
---release``.
+None in ``signoff/pending``. Open: the release run from a clean checkout.

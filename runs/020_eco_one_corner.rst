@@ -163,8 +163,10 @@ What is not shown
   run 018's (of 5264bc2, whose inputs to those stages 4f9bd00 keeps), and the ECO extraction is run
   018's of the same database. A release run from a clean checkout (``make signoff
   SIGNOFF_MODE=--release``, about 5 h 50 min) has not been made.
-- ``signoff run --release`` on this layout was started at 12:31 after the record was committed
-  (5e15978) and had not ended when this record was written.
+- ``signoff run -j 14 --release`` on this layout, with the record committed (clone at 5e15978),
+  12:31 to 13:26: ``SIGNOFF PASS rdu: 30 passed; not applicable: frozen, antenna, rebuilt, levels``,
+  with ``PASS  record       21 of 21 items passed``. It is not the release run, which must build the
+  layout from a clean checkout.
 - The hold pass (hold cells and a routed round) did not run, as no endpoint read below zero; it has
   never been run to its end.
 - Hold at FF is +2.4 ps, under the stage's own 5 ps margin.

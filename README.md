@@ -26,7 +26,7 @@ for each finding in [doc/design_review.rst](doc/design_review.rst), what the lev
 Run 020 signed off: **SIGNOFF PASS** (29 checks passed, the rest not applicable with their reasons),
 on the layout of commit 4f9bd00 ([runs/020](runs/020_eco_one_corner.rst)), with every own script
 passing beside it. It is **not yet a release**: the layout was not built by one `make signoff` from a
-clean checkout, and `signoff run --release` has not been completed on it.
+clean checkout. `signoff run --release` passed on run 020's layout (clone at 5e15978, 12:31 to 13:26: SIGNOFF PASS, 30 passed, record 21 of 21 within the record).
 
 Run 020 took run 018's routed database (a clean clone of 5264bc2 with a converged detailed route; no
 input of the stages up to the route has changed since) and ran the ECO stage of 4f9bd00, the finish
@@ -92,8 +92,7 @@ the layout of 4f9bd00 (run 020). `signoff/pending` is empty.
 Open: release 1.0. It needs one `make signoff SIGNOFF_MODE=--release` from a clean checkout of the
 release commit, which compares its figures with the committed record of run 020 and allows nothing
 open; it takes about 5 h 50 min here (run 018: 4 h 50 min to GDS, an hour of sign-off) and has not
-been run. `signoff run --release` on run 020's layout was started after the record was committed and
-had not ended at this commit. Hold at FF stands at +2.4 ps, under the ECO stage's own 5 ps margin; the
+been run. Hold at FF stands at +2.4 ps, under the ECO stage's own 5 ps margin; the
 stage's hold pass (hold cells with a routed round) has never run to its end. The adder-loop table and
 the tree targets in `doc/plan.rst` (Timing closure) still cite run 015's layout; run 020's loop
 figures are in the table above.
