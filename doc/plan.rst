@@ -334,38 +334,42 @@ Timing closure
 - The adder loop (the result register through the bypass select into the first stage's exponent
   compare and swap) is reported in every channel by ``scripts/physical_report.py``, with its skew.
 
-Run 015's layout (commit 50ea285, sign-off's extraction) gives the loop, at SS:
+Run 020's layout (commit 4f9bd00, sign-off's extraction; ``scripts/physical_report.py``) gives the
+loop:
 
-======= ============= ================================ ============== ===========
-Channel Setup slack   Launch and capture arrival       Skew           Hold at FF
-======= ============= ================================ ============== ===========
-0       +323.4 ps     463.4 ps, 460.9 ps               -2.5 ps        +15.8 ps
-1       +321.9 ps     458.4 ps, 455.2 ps               -3.1 ps        +13.3 ps
-2       +259.5 ps     438.4 ps, 452.5 ps               +14.1 ps       +21.6 ps
-======= ============= ================================ ============== ===========
+======= ============= ============== ============ ==============
+Channel Setup at SS   Skew (setup)   Hold at FF   Skew (hold)
+======= ============= ============== ============ ==============
+0       +302.6 ps     -14.3 ps       +10.7 ps     +0.5 ps
+1       +284.6 ps     -0.4 ps        +14.5 ps     -4.3 ps
+2       +262.9 ps     +11.7 ps       +15.4 ps     +1.3 ps
+======= ============= ============== ============ ==============
 
-Skew is the capture register's clock arrival less the launch register's; the arrivals are those of the
-worst setup path's own registers. The loop's result and first-stage registers lie under the same
-channel gate, and the loop leaves at least 259 ps at SS, so it sets no target on the tree: it would
-still meet with some 250 ps of skew against it, and with 5% of derate on each side it would take an
-insertion of several nanoseconds to use up that slack. The binding paths are elsewhere, and they set
-the tree's targets:
+Skew is the capture register's clock arrival less the launch register's, on each channel's worst path
+of the loop. The loop's result and first-stage registers lie under the same channel gate, and the loop
+leaves at least 262 ps at SS, so it sets no target on the tree: it would still meet with some 250 ps of
+skew against it, and with 5% of derate on each side it would take an insertion of several nanoseconds
+to use up that slack. The binding paths are elsewhere, and they set the tree's targets (figures of
+run 020 unless named):
 
-- **Free-running to gated.** The worst setup path (+12.3 ps at SS) runs from an ingress register on the
-  free-running tree (clock at 474.2 ps, derated late) to the schedule's ``issue_row`` under the channel
-  gate (396.6 ps, derated early), 961 ps of logic with 77.6 ps of skew against it. The gated channel
-  trees must therefore not arrive more than about 90 ps earlier at SS than the free-running tree at the
-  ingress, and the two share no buffer below the level-1 nets of ``clk``, so no reconvergence pessimism
-  is recovered on these paths.
-- **Intra-channel skew.** 68.7 to 98.1 ps at SS (37 to 56 ps at FF) over 6,203 registers a channel, with
-  402 to 509 ps of insertion; the SRAM clock pins 8 to 16 ps apart, 20 to 41 ps after their channel's
-  mean. Hold at FF (+5.2 ps, skid to merge) is the figure this skew costs most; at most 100 ps at SS
-  and 60 ps at FF is the target.
+- **Free-running to gated.** The worst setup path (+13.0 ps at SS, sign-off's ``timing`` check) runs
+  from channel 1's ingress ``head_valid`` on the free-running tree (clock at 475.3 ps) to the
+  schedule's ``issue_row[5]`` under the channel gate (405.2 ps), 960 ps of logic with 70.1 ps of skew
+  against it. The gated channel trees must therefore not arrive more than about 80 ps earlier at SS
+  than the free-running tree at the ingress, and the two share no buffer below the level-1 nets of
+  ``clk``, so no reconvergence pessimism is recovered on these paths.
+- **Intra-channel skew.** 61.3 to 81.0 ps at SS (34.2 to 46.6 ps at FF) over 6,203 registers a
+  channel, with 394 to 483 ps of insertion; the SRAM clock pins 3.7 to 18.1 ps apart, 34.5 to 56.9 ps
+  after their channel's mean. Hold at FF inside the block (+5.2 ps, channel 0's write-back queue to
+  SRAM A's write data, where the SRAM offset is largest) is the figure this skew costs most; at most
+  100 ps at SS and 60 ps at FF is the target.
 - **Port registers.** Every register at a port must lie within signoff's allowance of the mean clock
-  arrival of the port registers (the ``clocks`` check, passed in run 015).
-- **Insertion.** At most about 500 ps at SS from the ``clk`` pin to any register or SRAM clock pin. The
-  free-running and gated trees share only the level-1 nets, so 5% of derate on each side of some
-  450 ps of unshared tree already costs about 45 ps on the free-running to gated paths above.
+  arrival of the port registers (the ``clocks`` check: 42.4 ps at SS against an allowance of 55.6 ps,
+  5% of the period, in run 020). The worst hold of the block (+2.4 ps at FF) is a scan input's, counted from that mean.
+- **Insertion.** At most about 500 ps at SS from the ``clk`` pin to any register or SRAM clock pin
+  (run 020: 497.2 ps at the latest SRAM pin, 483.1 ps at the latest register). The free-running and
+  gated trees share only the level-1 nets, so 5% of derate on each side of some 450 ps of unshared
+  tree already costs about 45 ps on the free-running to gated paths above.
 
 Floorplan
 ---------

@@ -93,9 +93,7 @@ Open: release 1.0. It needs one `make signoff SIGNOFF_MODE=--release` from a cle
 release commit, which compares its figures with the committed record of run 020 and allows nothing
 open; it takes about 5 h 50 min here (run 018: 4 h 50 min to GDS, an hour of sign-off) and has not
 been run. Hold at FF stands at +2.4 ps, under the ECO stage's own 5 ps margin; the
-stage's hold pass (hold cells with a routed round) has never run to its end. The adder-loop table and
-the tree targets in `doc/plan.rst` (Timing closure) still cite run 015's layout; run 020's loop
-figures are in the table above.
+stage's hold pass (hold cells with a routed round) has never run to its end.
 
 The channel count was set to 3 from the first synthesis, the value in the accepted range of 3 to 5
 nearest to the planned 50,000 cells; the plan's size is corrected to about 105,000 cells with six SRAMs.
