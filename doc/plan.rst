@@ -337,17 +337,17 @@ Timing closure
 Run 020's layout (commit 4f9bd00, sign-off's extraction; ``scripts/physical_report.py``) gives the
 loop:
 
-======= ============= ============== ============ ==============
-Channel Setup at SS   Skew (setup)   Hold at FF   Skew (hold)
-======= ============= ============== ============ ==============
-0       +302.6 ps     -14.3 ps       +10.7 ps     +0.5 ps
-1       +284.6 ps     -0.4 ps        +14.5 ps     -4.3 ps
-2       +262.9 ps     +11.7 ps       +15.4 ps     +1.3 ps
-======= ============= ============== ============ ==============
+============ ============ ======================== ============ ============ ======================== ============
+Channel      Setup at SS  Launch, capture at SS    Skew         Hold at FF   Launch, capture at FF    Skew
+============ ============ ======================== ============ ============ ======================== ============
+0            +302.6 ps    457.9 ps, 443.6 ps       -14.3 ps     +10.7 ps     273.2 ps, 273.7 ps       +0.5 ps
+1            +284.6 ps    455.0 ps, 454.6 ps       -0.4 ps      +14.5 ps     272.4 ps, 268.1 ps       -4.3 ps
+2            +262.9 ps    422.8 ps, 434.5 ps       +11.7 ps     +15.4 ps     256.9 ps, 258.2 ps       +1.3 ps
+============ ============ ======================== ============ ============ ======================== ============
 
 Skew is the capture register's clock arrival less the launch register's, on each channel's worst path
-of the loop. The loop's result and first-stage registers lie under the same channel gate, and the loop
-leaves at least 262 ps at SS, so it sets no target on the tree: it would still meet with some 250 ps of
+of the loop (the arrivals are from the script's log). The loop's result and first-stage registers lie
+under the same channel gate, and the loop leaves at least 262 ps at SS, so it sets no target on the tree: it would still meet with some 250 ps of
 skew against it, and with 5% of derate on each side it would take an insertion of several nanoseconds
 to use up that slack. The binding paths are elsewhere, and they set the tree's targets (figures of
 run 020 unless named):
