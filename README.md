@@ -53,7 +53,7 @@ register's name (628dcc7, 102,771 cells). `die_area_um2` of at most 32,477 is a 
 | core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | +13.0 ps (func) in signoff's timing on extracted parasitics | [runs/020](runs/020_eco_one_corner.rst) |
 | hold, func | slack >= 0 at every corner | +2.4 ps at FF (scan_in[5] to a scan input), +8.8 at TT, +18.6 at SS | [runs/020](runs/020_eco_one_corner.rst) |
 | shift mode at 100 MHz | slack >= 0 | setup +4,486.9 ps at SS, hold +2.4 ps at FF | [runs/020](runs/020_eco_one_corner.rst) |
-| adder loop, setup at SS (result register through the operand select into the first stage) | slack >= 0 | +302.6, +284.6 and +262.9 ps in channels 0, 1 and 2, skew -14.3, -0.4 and +11.7 ps; hold at FF +10.7, +14.5, +15.4 ps (`scripts/physical_report.py`) | [runs/020](runs/020_eco_one_corner.rst) |
+| adder loop, setup at SS (result register through the operand select into the first stage) | slack >= 0 | +302.6, +284.6 and +262.9 ps in channels 0, 1 and 2, skew -14.3, -0.4 and +11.7 ps; hold at FF +10.7, +14.5, +15.4 ps (`scripts/physical_report.py`; launch and capture arrivals in doc/plan.rst, Timing closure) | [runs/020](runs/020_eco_one_corner.rst) |
 | channel trees, insertion and skew at SS | as small as the binding paths allow (plan, Timing closure) | 394 to 483 ps, skew 61.3 to 81.0 ps; free-running registers 460 to 477 ps | [runs/020](runs/020_eco_one_corner.rst) |
 | clock slew | at most 60 ps at TT | 49.6 ps at TT on the worst of 19,760 clock pins (`scripts/physical_report.py`); the clocks check passes | [runs/020](runs/020_eco_one_corner.rst) |
 | port registers against the mean arrival | signoff's allowance | 42.4 ps at SS against 55.6 ps (5% of the period) (signoff's clocks check) | [runs/020](runs/020_eco_one_corner.rst) |
