@@ -27,6 +27,7 @@ Run Purpose                  Stage        WNS ps   TNS ns    Hold ps  Overflow  
 018 release run              sign-off     +13.0     0.000     -0.03    0         0     15,966    868e5a8
 020 ECO same-size hold cell  sign-off     +13.0     0.000     -21.3    0         0     15,966    64186ea
 020 ECO clock leaf, PASS     sign-off     +13.0     0.000     +2.4     0         0     15,966    4f9bd00
+021 release run, PASS        sign-off     +13.0     0.000     +2.4     0         0     15,966    5bc9691
 === ======================== ============ ======== ========= ======== ========= ===== ========= =======
 
 Records: ``001_channel_count.rst``, ``002_mutants.rst`` (bench only), ``003_place_four_channels.rst``,
@@ -36,6 +37,7 @@ Records: ``001_channel_count.rst``, ``002_mutants.rst`` (bench only), ``003_plac
 ``012_survivors_and_faults.rst`` (bench only), ``013_converged_route.rst``, ``014_eco_stage.rst``
 (ECO script's figures on sign-off's extraction, worst of SS and FF), ``015_release_signoff.rst``, ``016_names_and_slew_margin.rst`` (8 threads, judging only),
 ``017_eco_slew_round.rst``, ``018_release_signoff.rst``, ``019_survivor_27_proof.rst`` (proof only), ``020_eco_one_corner.rst`` (ECO stage onward on run 018's
-routed database; the first pass opened a net, lvs and routing failed).
+routed database; the first pass opened a net, lvs and routing failed), ``021_release_run.rst`` (release
+run: one ``make signoff SIGNOFF_MODE=--release`` from a clean clone).
 (*) Hold with both corners loaded in the flow's session, not at FF alone; for 013 and 014, the ECO
 script's reading of sign-off's extraction, worst of SS and FF.
