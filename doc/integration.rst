@@ -5,7 +5,8 @@ Moorhen-RDU is a flat hard macro of 152.187 um by 211.462 um (32,182 um2) on ASA
 chip's 32, built for 900 MHz on ``clk``. These notes say what the level above must provide and what
 it can rely on. Ports and registers are specified in ``doc/interface.rst``, the schedule and budgets
 in ``doc/plan.rst``. Figures name the run that gave them. Run 020 (``runs/020_eco_one_corner.rst``, layout of commit
-4f9bd00, SIGNOFF PASS) is the layout these notes cite. It is not yet a release (README).
+4f9bd00, SIGNOFF PASS) is the layout these notes cite. Run 021, the release run of release 1.0 (commit
+5bc9691, ``runs/021_release_run.rst``), rebuilt it from a clean checkout with the same figures.
 
 Views
 -----

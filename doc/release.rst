@@ -1,19 +1,19 @@
 Moorhen-RDU release 1.0
 =======================
 
-Release 1.0 is not made. Run 020 (``runs/020_eco_one_corner.rst``, layout of commit 4f9bd00) ended
-SIGNOFF PASS with every own script passing, but its layout comes from run 018's routed database with
-the ECO stage onward run again, not from one ``make signoff`` from a clean checkout. ``signoff run --release`` passed on it (30
-checks passed, the record check 21 of 21). The release run is ``make signoff SIGNOFF_MODE=--release``
-from a clean checkout of the release commit, which compares its figures with run 020's record
-(``runs/signoff.csv``). The views below, built from run 020's layout, are the candidates for the
-release.
+Release 1.0 is commit 5bc9691. Its ``make signoff SIGNOFF_MODE=--release`` from a clean checkout
+(run 021, ``runs/021_release_run.rst``) built the layout to GDS through the ECO stage and ended
+**SIGNOFF PASS**: 29 checks passed, lock, frozen, antenna, rebuilt and levels not applicable, and the
+record check passed 21 of 21 against the committed record of run 020 (``runs/signoff.csv``). The own
+scripts and the views' checks passed in the same run. The commits after 5bc9691 change only documents
+and run records.
 
 Views
 -----
 
 ``make views`` builds them into ``build/views/``; none of them is committed. They come from the final
-database (``6_final.odb``) and sign-off's own extraction of it.
+database (``6_final.odb``) and sign-off's own extraction of it; run 021 built them and they passed
+their checks.
 
 =========================== ========= ===========================================================
 View                        Corner    Contents
@@ -43,11 +43,13 @@ and is an estimate, in the views' notes as in the README.
 Figures
 -------
 
-Run 020's figures are in the README's target table and in ``runs/signoff.csv``: setup +13.0 ps at SS
-in func, hold +2.4 ps at FF, the adder loop +262.9 ps or more at SS, clock slew 49.6 ps at TT, IR drop
-1.86% on the worse rail, 52.77 mW in sign-off's workload at TT, idle power ratio 1.36%, die 32,182 um2.
+Run 021's figures, equal to run 020's, are in the README's target table and in ``runs/signoff.csv``:
+setup +13.0 ps at SS in func, hold +2.4 ps at FF, the adder loop +262.9 ps or more at SS, clock slew
+49.6 ps at TT, IR drop 1.86% on the worse rail, 52.77 mW in sign-off's workload at TT, idle power
+ratio 1.36%, die 32,182 um2.
 
 Listed misses
 -------------
 
-None in ``signoff/pending``. Open: the release run from a clean checkout.
+None in ``signoff/pending``. Listed weaknesses: hold at FF is +2.4 ps, under the ECO stage's own 5 ps
+margin; the stage's hold pass has never run to its end; a whole ``make signoff`` takes 6 h 19 min here.
