@@ -33,6 +33,10 @@ if {!$taken_off} {
   return
 }
 
+# CLOCK NET RULES
+source [file join [file dirname [info script]] clock_rules.tcl]
+prune_clock_rules $::env(CLOCK_RULE_SPAN)
+
 # SRAM CLOCKS ON THE REGISTER TREE
 # Each SRAM finds the leaf net below its channel gate whose buffer is nearest.
 # The walk passes buffers only, so a leaf clock gate never stops an SRAM.

@@ -58,6 +58,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
 # raising their local utilization from about 65% to as much as 97% (run 010).
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+# The double-spacing rule stays on clock nets whose pins span 50 um or more,
+# the trunks across the block (13 nets in the tree of run 022).
+export CLOCK_RULE_SPAN = 50
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export FLOW_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 export SLVT_LIMIT = 25
