@@ -98,11 +98,12 @@ eco: $(STAGE_DIR)/5_4_eco.odb
 
 # The swaps pass runs with both corners loaded; each corner is then read
 # alone, as sign-off reads it (flow/eco_check.tcl). Only if the fast corner
-# alone still reads hold below zero does the hold pass run, with hold cells
-# on those endpoints and a routed round. The readings of the result go into
-# build/eco/*_final.txt and the stage's logs.
+# alone still reads hold below the hold margin does the hold pass run, with
+# hold cells on those endpoints and a routed round. The readings of the
+# result go into build/eco/*_final.txt and the stage's logs, and the wires
+# that the round changed into build/eco/round_changes.txt.
 ECO_RUN = $(ORFS) $(LATE_CORNERS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl \
-	ECO_SPEF_DIR=$(ECO_DIR)/extract/parasitics \
+	ECO_DIR=$(ECO_DIR) ECO_SPEF_DIR=$(ECO_DIR)/extract/parasitics \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 ECO_CHECK = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_check.tcl ECO_SPEF_DIR=$(ECO_DIR)/extract/parasitics
 
@@ -117,14 +118,17 @@ $(STAGE_DIR)/5_4_eco.odb: $(ECO_START).odb $(PROJECT_DIR)/flow/eco.tcl $(PROJECT
 # must be that of ECO_START.
 .PHONY: eco-passes
 eco-passes:
-	rm -f $(STAGE_DIR)/5_4_eco.odb $(STAGE_DIR)/5_4_eco_swaps.odb $(ECO_DIR)/*.txt
+	rm -f $(STAGE_DIR)/5_4_eco.odb $(STAGE_DIR)/5_4_eco_swaps.odb $(ECO_DIR)/*.txt $(ECO_DIR)/*.def
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_swaps ECO_PASS=swaps \
 		ECO_START_ODB=$(ECO_START).odb ECO_RESULT_ODB=$(STAGE_DIR)/5_4_eco_swaps.odb
-	$(ECO_CHECK) CORNERS=fast RUN_LOG_NAME_STEM=5_4_eco_check_fast_swaps \
+	$(ECO_CHECK) CORNERS=fast RUN_LOG_NAME_STEM=5_4_eco_check_fast_swaps ECO_CHECK_MARGIN=$(ECO_HOLD_MARGIN) \
 		ECO_CHECK_ODB=$(STAGE_DIR)/5_4_eco_swaps.odb ECO_CHECK_OUT=$(ECO_DIR)/hold_fast_swaps.txt
 	if grep -qv '^#\|^worst ' $(ECO_DIR)/hold_fast_swaps.txt; then \
 		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_hold ECO_PASS=hold ECO_HOLD_ENDS=$(ECO_DIR)/hold_fast_swaps.txt \
-			ECO_START_ODB=$(STAGE_DIR)/5_4_eco_swaps.odb ECO_RESULT_ODB=$(STAGE_DIR)/5_4_eco.odb.partial; \
+			ECO_START_ODB=$(STAGE_DIR)/5_4_eco_swaps.odb ECO_RESULT_ODB=$(STAGE_DIR)/5_4_eco.odb.partial \
+		&& $(PYTHON_EXE) $(PROJECT_DIR)/scripts/def_net_changes.py $(ECO_DIR)/round_before.def \
+			$(ECO_DIR)/round_after.def --edited $(ECO_DIR)/round_nets.txt > $(ECO_DIR)/round_changes.txt \
+		&& cat $(ECO_DIR)/round_changes.txt; \
 	else \
 		cp $(STAGE_DIR)/5_4_eco_swaps.odb $(STAGE_DIR)/5_4_eco.odb.partial; \
 	fi

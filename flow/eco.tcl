@@ -25,8 +25,8 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 # that keeps the route: threshold and delay-cell swaps, and slew buffers only
 # if a pin is over the limit. The hold pass runs only when a session with
 # the fast corner alone, as sign-off reads it (flow/eco_check.tcl), still
-# reads hold below zero: its endpoints, listed in ECO_HOLD_ENDS, get hold
-# cells in a routed round. With both corners loaded, the port budgets count
+# reads hold below the hold margin: its endpoints, listed in ECO_HOLD_ENDS,
+# get hold cells in a routed round. With both corners loaded, the port budgets count
 # from a register near the mean arrival at both corners, not at the fast
 # corner alone: on run 018's layout this session read a scan input's hold
 # at +0.30 ps where sign-off read -0.03 ps.
@@ -392,8 +392,8 @@ if {$eco_pass eq "swaps"} {
 # Hold cells need a routed round, which reroutes the whole die (run 017), and
 # the cells are sized on placement parasitics, which read hold about 14 ps
 # worse than the extraction (run 015). So they go in only in the hold pass,
-# on the endpoints that the fast corner alone reads below zero after the
-# swaps pass, each with its shortfall against the hold margin.
+# on the endpoints that the fast corner alone reads below the hold margin
+# after the swaps pass, each with its shortfall against the margin.
 set short {}
 if {$eco_pass eq "hold"} {
   set file [open $::env(ECO_HOLD_ENDS)]
@@ -414,14 +414,20 @@ if {$eco_pass eq "hold"} {
 # Slew buffers and hold cells are added in one round: fillers out, the
 # edits, legalization of the new cells with every other cell locked, the
 # wires of each net whose pins changed destroyed, and an incremental global
-# and detailed route.
+# and detailed route. The detailed router keeps every net that still has
+# its wires and routes only those without, but it visits every tile of the
+# die in each of its first three iterations, and from the fourth it may rip
+# up any net beside a violation. The DEF before and after the round shows
+# which other nets' wires changed.
 set slew_buffers 0
 set edited {}
 if {[llength $slew_nets] || [llength $short]} {
+  write_def $::env(ECO_DIR)/round_before.def
+  set round_start [clock seconds]
   remove_fillers
   source $::env(PRE_GLOBAL_ROUTE_TCL)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   set before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
@@ -503,7 +509,14 @@ if {[llength $slew_nets] || [llength $short]} {
     }
   }
   utl::info FLW 965 "Routed edits: [llength $edited] new or resized cells, [llength $touched] nets rerouted."
-  global_route -end_incremental
+  set file [open $::env(ECO_DIR)/round_nets.txt w]
+  puts $file [join $touched "\n"]
+  close $file
+
+  # Without guides the router leaves a net open and still reports no
+  # violations, so the incremental global route must give every new net its
+  # guides, and the round ends with an open-net check.
+  global_route -end_incremental -allow_congestion
   # The router can stop with DRT-1231 (a pin without an access point) on a
   # net that no edit touched, as it did in run 017 on a scan enable pin. The
   # wires of that pin's net are destroyed too and the route is run again.
@@ -523,6 +536,15 @@ if {[llength $slew_nets] || [llength $short]} {
     }
     utl::info FLW 968 "Detailed route stopped at $pin_name without an access point; wires of [$net getName] destroyed, route again."
   }
+  if {![design_is_routed -verbose]} {
+    utl::error FLW 969 "The ECO round left nets open."
+  }
+  set status [open /proc/self/status]
+  regexp {VmHWM:\s+(\d+)} [read $status] -> peak_kb
+  close $status
+  utl::info FLW 982 [format "Routed round: %d min %d s, process peak %.1f GB." \
+    [expr {([clock seconds] - $round_start) / 60}] [expr {([clock seconds] - $round_start) % 60}] [expr {$peak_kb / 1048576.0}]]
+  write_def $::env(ECO_DIR)/round_after.def
   source [file join [file dirname [info script]] fill.tcl]
   filler_placement $::env(FILL_CELLS)
 }

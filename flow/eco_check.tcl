@@ -7,7 +7,8 @@
 # reads the database with one corner loaded (CORNERS names it) and its own
 # SPEF of sign-off's extraction: setup at the slow corner, hold at the fast
 # one. It writes ECO_CHECK_OUT: a first line with the worst slack in ps,
-# then each endpoint below zero with its slack in ps.
+# then each endpoint below ECO_CHECK_MARGIN (ps, zero if unset) with its
+# slack in ps.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -33,14 +34,15 @@ read_spef $::env(ECO_SPEF_DIR)/$spef
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+set margin [expr {[info exists ::env(ECO_CHECK_MARGIN)] ? $::env(ECO_CHECK_MARGIN) : 0}]
 set worst [expr {[sta::worst_slack_cmd $check] * 1e12}]
-set failing [find_timing_paths -path_delay $check -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
-utl::info FLW 992 [format "ECO check at %s alone: %s %.2f ps, %d endpoints below zero." \
-  $corner $label $worst [llength $failing]]
+set failing [find_timing_paths -path_delay $check -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
+utl::info FLW 992 [format "ECO check at %s alone: %s %.2f ps, %d endpoints below %g ps." \
+  $corner $label $worst [llength $failing] $margin]
 report_checks -path_delay $check -format end -group_path_count 10 -digits 2
 
 set out [open $::env(ECO_CHECK_OUT) w]
-puts $out [format "# %s at %s alone, worst slack then each endpoint below zero, ps" $label $corner]
+puts $out [format "# %s at %s alone, worst slack then each endpoint below %g ps, ps" $label $corner $margin]
 puts $out [format "worst %.4f" $worst]
 foreach path $failing {
   puts $out [format "%s %.4f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
