@@ -240,6 +240,14 @@ Its wires are modelled with the layer mix that the router gave the clock nets of
 M3, 30% M4, 19% M5, 2% M6), about 29 ohm/um, rather than with M5 alone at 19 ohm/um, which hid a third
 of the leaves' resistance.
 
+The tree builder gives a double-spacing rule to the upper levels of every tree it builds, and with a
+tree below each clock gate that came to 1,042 nets, 557 of them spanning less than 5 um. The rule
+costs the detailed router most where those trees sit among the flop arrays: a 35 x 35 um window
+beside SRAM A took 22 min 34 s of CPU in the router's first iteration with the rules and 5 min 45 s
+without them (run 022). The flow therefore keeps the rule only on clock nets whose pins span 50 um
+or more (``CLOCK_RULE_SPAN``), the 13 trunks across the block, where coupling along the wire matters.
+The short nets below the clock gates keep default spacing.
+
 The tree builder has no slew target, so the flow mends the tree after it is built. Every clock pin
 (registers, clock gates, SRAMs) must see at most 60 ps at TT after extraction. The slow corner gives
 about 1.33 times the typical slew (the ratio of the tree's insertion at SS and TT in run 011), so the

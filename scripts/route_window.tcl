@@ -54,6 +54,9 @@ utl::info FLW 941 "Window scan flops: $flops."
 set clock_layers [expr {[info exists ::env(WINDOW_CLOCK_LAYERS)] ? $::env(WINDOW_CLOCK_LAYERS) : "M4-M7"}]
 set_routing_layers -signal M2-M7 -clock $clock_layers
 source [file join [file dirname [info script]] .. flow layers.tcl]
+if {[info exists ::env(WINDOW_M2_ADJUSTMENT)]} {
+  set_global_routing_layer_adjustment M2 $::env(WINDOW_M2_ADJUSTMENT)
+}
 global_route
 
 # DETAILED ROUTE
