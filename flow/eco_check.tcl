@@ -36,15 +36,19 @@ set_propagated_clock [all_clocks]
 
 set margin [expr {[info exists ::env(ECO_CHECK_MARGIN)] ? $::env(ECO_CHECK_MARGIN) : 0}]
 set worst [expr {[sta::worst_slack_cmd $check] * 1e12}]
-set failing [find_timing_paths -path_delay $check -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
+# Path ends die with the next timing query, so they are listed first.
+set lines {}
+foreach path [find_timing_paths -path_delay $check -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+  lappend lines [format "%s %.4f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
 utl::info FLW 992 [format "ECO check at %s alone: %s %.2f ps, %d endpoints below %g ps." \
-  $corner $label $worst [llength $failing] $margin]
+  $corner $label $worst [llength $lines] $margin]
 report_checks -path_delay $check -format end -group_path_count 10 -digits 2
 
 set out [open $::env(ECO_CHECK_OUT) w]
 puts $out [format "# %s at %s alone, worst slack then each endpoint below %g ps, ps" $label $corner $margin]
 puts $out [format "worst %.4f" $worst]
-foreach path $failing {
-  puts $out [format "%s %.4f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+foreach line $lines {
+  puts $out $line
 }
 close $out
