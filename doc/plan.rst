@@ -323,8 +323,9 @@ Timing closure
   The result is then read at each corner alone (``flow/eco_check.tcl``), as sign-off reads it: with
   both corners loaded, the port budgets count from a register near the mean arrival at both corners,
   and in run 018 that read a scan input's hold at +0.30 ps where sign-off read -0.03 ps (run 020).
-  Only endpoints that the fast corner alone reads below zero get hold cells, placed and routed in a
-  second pass; that round reroutes the whole die (about two hours, run 017).
+  Endpoints that the fast corner alone still reads under the 5 ps margin get hold cells, placed and
+  routed in a second pass. The round's detailed route keeps every net that still has its wires and
+  routes only the edited ones, but its first iteration passes over every tile of the die (run 022).
 - Data slew is held under the 320 ps limit in three places. The flow's ``repair_design`` works to the
   limit less 20% (``SLEW_MARGIN``), since in run 015 the placement estimate read the worst routed nets
   16 to 20% under their extracted slew. The flow's constraints (``constraints/flow.sdc``, not the
@@ -336,9 +337,8 @@ Timing closure
   loads placed among them when the net has more than 24 loads, else one beside its driver. The new
   cells are legalized with every other cell locked, the wires of the nets whose pins changed are
   destroyed, and the incremental global and detailed route reconnect them, in the same round as any
-  hold cells. That round reroutes the whole die, about as long as the detailed route itself, and its
-  one trial stopped with DRT-1231 (run 017); the margins in the flow are meant to leave it nothing to do.
-  In run 018 they did: no pin over 320 ps and no net over 288 ps on the extraction.
+  hold cells. The margins in the flow are meant to leave it nothing to do, and in runs 018 and 022
+  they did: no pin over 320 ps and no net over 288 ps on the extraction.
 - The adder loop (the result register through the bypass select into the first stage's exponent
   compare and swap) is reported in every channel by ``scripts/physical_report.py``, with its skew.
 

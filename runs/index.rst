@@ -28,6 +28,8 @@ Run Purpose                  Stage        WNS ps   TNS ns    Hold ps  Overflow  
 020 ECO same-size hold cell  sign-off     +13.0     0.000     -21.3    0         0     15,966    64186ea
 020 ECO clock leaf, PASS     sign-off     +13.0     0.000     +2.4     0         0     15,966    4f9bd00
 021 release run, PASS        sign-off     +13.0     0.000     +2.4     0         0     15,966    5bc9691
+022 windows, clock rules     detail route n/a      n/a       n/a      n/a       n/a   n/a       488a7e6
+022 release 1.1 build, PASS  sign-off     +18.5     0.000     +5.1     0         0     15,968    009fa3c
 === ======================== ============ ======== ========= ======== ========= ===== ========= =======
 
 Records: ``001_channel_count.rst``, ``002_mutants.rst`` (bench only), ``003_place_four_channels.rst``,
@@ -38,6 +40,8 @@ Records: ``001_channel_count.rst``, ``002_mutants.rst`` (bench only), ``003_plac
 (ECO script's figures on sign-off's extraction, worst of SS and FF), ``015_release_signoff.rst``, ``016_names_and_slew_margin.rst`` (8 threads, judging only),
 ``017_eco_slew_round.rst``, ``018_release_signoff.rst``, ``019_survivor_27_proof.rst`` (proof only), ``020_eco_one_corner.rst`` (ECO stage onward on run 018's
 routed database; the first pass opened a net, lvs and routing failed), ``021_release_run.rst`` (release
-run: one ``make signoff SIGNOFF_MODE=--release`` from a clean clone).
+run: one ``make signoff SIGNOFF_MODE=--release`` from a clean clone), ``022_router_load_and_eco_round.rst``
+(windows of 1.0's databases routed alone, release 1.1's ``make signoff`` from a clean clone, and the ECO
+stage's routed round on its layout).
 (*) Hold with both corners loaded in the flow's session, not at FF alone; for 013 and 014, the ECO
 script's reading of sign-off's extraction, worst of SS and FF.

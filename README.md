@@ -8,12 +8,11 @@ Area-Efficient Reduction Circuits on FPGAs", Section 3). A round-robin merge sen
 one result port, and a register port on its own 100 MHz clock holds enables and status. The block is
 built flat on ASAP7 at 900 MHz, 152.187 um by 211.462 um.
 
-<img src="runs/run018_routed.png" alt="Routed layout of run 021" width="260">
+<img src="runs/run022_routed.png" alt="Routed layout of run 022" width="260">
 
-The routed layout of run 021, the release run, drawn by `scripts/layout_picture.py` from its DEF:
-channels 0, 1 and 2 in orange, blue and green, SRAMs in black, shared logic, clock-tree and hold
-buffers in grey, fill in light grey. The drawing equals run 018's and run 020's byte for byte (the file
-keeps run 018's name); those layouts differ from run 021's only in twelve cells' thresholds (run 018).
+The routed layout of run 022, the build of release 1.1, drawn by `scripts/layout_picture.py` from its
+DEF: channels 0, 1 and 2 in orange, blue and green, SRAMs in black, shared logic, clock-tree and hold
+buffers in grey, fill in light grey.
 
 The ports and registers are specified in [doc/interface.rst](doc/interface.rst), the schedule, clocking,
 floorplan, budgets and timing closure in [doc/plan.rst](doc/plan.rst), the design review with the test
@@ -23,26 +22,24 @@ for each finding in [doc/design_review.rst](doc/design_review.rst), what the lev
 
 ## Status
 
-**Release 1.0 is commit 5bc9691.** Run 021 ([runs/021](runs/021_release_run.rst)) was one `make signoff
-SIGNOFF_MODE=--release` on a clean clone of that commit with an empty build folder: the flow to GDS
-with a converged detailed route and the ECO stage, then `signoff run -j 7 --release`, which ended
-**SIGNOFF PASS** (29 checks passed; not applicable: lock, frozen, antenna, rebuilt, levels; the record
-check 21 of 21 against run 020's record in `runs/signoff.csv`), with every own script and every view
-check passing beside it. The whole run took 6 h 19 min on 14 threads. The commits after 5bc9691 change
-only documents and run records.
+**Release 1.1 is commit ca4bd74.** Its layout comes from run 022
+([runs/022](runs/022_router_load_and_eco_round.rst)): one `make signoff` on a clean clone of commit
+009fa3c with an empty build folder, 14 threads, 2 h 16 min in all (flow to GDS 1 h 40 min, detailed
+route 43 min, sign-off part 36 min). It ended **SIGNOFF PASS** (28 checks passed; not applicable:
+lock, frozen, antenna, rebuilt, levels, record) with every own script and every view check passing
+beside it, and its figures are the record in `runs/signoff.csv`. `signoff run --release` then passed
+on that layout at commit ca4bd74, whose flow inputs equal 009fa3c's. Release 1.0 (commit
+5bc9691, run 021) is described with 1.1 in [doc/release.rst](doc/release.rst).
 
-Run 021's figures equal run 020's, the layout that first signed off (commit 4f9bd00, built from run
-018's routed database with the ECO stage onward run again): the ECO stage's lines, every slack, the
-own scripts' figures and the layout picture are the same. Run 018 had missed hold at FF by 0.03 ps on
-`scan_in[5]`, which the ECO stage read at +0.30 ps with both corners loaded: its port budgets then
-count from a compromise reference register, not the one nearest the fast corner's mean as in
-sign-off. The stage now reads each corner alone as sign-off does (`flow/eco_check.tcl`), and where no
-data cell of a hold path can be slowed it moves the capture register's clock leaf buffer to a faster
-threshold (LVT to SLVT, +2.44 ps at FF).
+What 1.1 changed: the clock tree keeps its double-spacing rule only on the 13 trunks that span 50 um
+or more, where the tree builder had put it on 1,042 clock nets, most of them short nets below the clock
+gates among the flop arrays. That rule was what made the detailed router slow there (windows in
+run 022). The router's CPU and time fell to about 45% of 1.0's on the same kind of machine, and the
+whole run from 6 h 19 min (run 021, a slower machine) to 2 h 16 min. The ECO stage's hold pass now
+runs for every endpoint under its own 5 ps margin at the fast corner alone, in a routed round that
+keeps every other net's wires; on 1.1's layout no endpoint was under the margin.
 
-The figures below are run 021's, from the layout of commit 5bc9691, unless the row names another run;
-the run's main figures are in `runs/signoff.csv` (run 020's record, which run 021's record check
-matched).
+The figures below are run 022's, from the layout of release 1.1, unless the row names another run.
 
 RTL freeze: the RTL is frozen at commit dba1257 (`rtl/`, unchanged since). A later RTL change needs a
 reason from a report, a review or a failing test, recorded in `runs/`. The die outline follows from 54%
@@ -52,31 +49,31 @@ register's name (628dcc7, 102,771 cells). `die_area_um2` of at most 32,477 is a 
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | +13.0 ps (func) in signoff's timing on extracted parasitics | [runs/021](runs/021_release_run.rst) |
-| hold, func | slack >= 0 at every corner | +2.4 ps at FF (scan_in[5] to a scan input), +8.8 at TT, +18.6 at SS | [runs/021](runs/021_release_run.rst) |
-| shift mode at 100 MHz | slack >= 0 | setup +4,486.9 ps at SS, hold +2.4 ps at FF | [runs/021](runs/021_release_run.rst) |
-| adder loop, setup at SS (result register through the operand select into the first stage) | slack >= 0 | +302.6, +284.6 and +262.9 ps in channels 0, 1 and 2, skew -14.3, -0.4 and +11.7 ps; hold at FF +10.7, +14.5, +15.4 ps (`scripts/physical_report.py`; launch and capture arrivals in doc/plan.rst, Timing closure) | [runs/021](runs/021_release_run.rst) |
-| channel trees, insertion and skew at SS | as small as the binding paths allow (plan, Timing closure) | 394 to 483 ps, skew 61.3 to 81.0 ps; free-running registers 460 to 477 ps | [runs/021](runs/021_release_run.rst) |
-| clock slew | at most 60 ps at TT | 49.6 ps at TT on the worst of 19,760 clock pins (`scripts/physical_report.py`); the clocks check passes | [runs/021](runs/021_release_run.rst) |
-| port registers against the mean arrival | signoff's allowance | 42.4 ps at SS against 55.6 ps (5% of the period) (signoff's clocks check) | [runs/021](runs/021_release_run.rst) |
-| data slew | at most 320 ps (Liberty) | no pin over 320 ps at any corner (electrical passes); on the extraction the ECO stage read no net over 288 ps | [runs/021](runs/021_release_run.rst) |
-| throughput, lowest channel | 1000 products per kcycle | 1000 | [runs/021](runs/021_release_run.rst) |
-| drain latency, last product to last sum | at most 133 cycles | 124 in the workload | [runs/021](runs/021_release_run.rst) |
-| cells | planned about 50,000, ceiling 100,000 (x1.5 at synthesis) | 106,203 placed cells with taps, clock and hold buffers (`scripts/physical_report.py`); 102,777 cells at synthesis (size passes) | [runs/021](runs/021_release_run.rst) |
-| die area | at most 32,477 um2 | 32,182 um2 (152.187 x 211.462 um) | [runs/021](runs/021_release_run.rst) |
-| utilization | 54% at the floorplan | 57.0% of the core after routing | [runs/021](runs/021_release_run.rst) |
-| SLVT share | at most 25% of cells | 0.52% (554 of 106,203) | [runs/021](runs/021_release_run.rst) |
-| static IR drop | at most 3% per rail | 1.86% on the worse rail, from the M9 pins (*estimate*: SRAMs at 1.5 mW each) | [runs/021](runs/021_release_run.rst) |
-| power | recorded | 52.77 mW in signoff's workload at TT (*estimate*: the SRAMs at 1.5 mW each); 64.97 mW in the idle-ratio script's sustained window, 29.83 mW of it in the SRAMs | [runs/021](runs/021_release_run.rst) |
-| idle power ratio | at most 15% | 1.36% at TT: standard cells 0.479 mW idle against 35.14 mW sustained (`scripts/idle_ratio.py`, extracted parasitics, final netlist's activity) | [runs/021](runs/021_release_run.rst) |
-| detailed route | converged, no violations | 0 violations after 8 iterations (38,748, 6,162, 4,623, 155, 13, 1, 1, 0), router 3 h 29 min on 14 threads, 40.9 GB | [runs/021](runs/021_release_run.rst) |
-| DRC, LVS | clean | DRC passes (0 violations; 33,819 markers in the rules that stock blocks break too, not judged); LVS passes (metal and vias traced, no device extraction in the kit) | [runs/021](runs/021_release_run.rst) |
-| equivalence with the RTL | proved | equiv and rtl pass | [runs/021](runs/021_release_run.rst) |
-| scan | 17 chains shift clean | 17 chains (15 of 1,200, one of 1,199, one of 26), 42,247 bits, no error; every scan port buffered (electrical's port-buffer item passes) | [runs/021](runs/021_release_run.rst) |
-| no unknown control output after reset | none | 501 samples, none unknown (`scripts/xcheck.py`) | [runs/021](runs/021_release_run.rst) |
-| coverage | 90% lines and branches | passes; 99.7% lines, 99.6% branches | [runs/021](runs/021_release_run.rst) |
-| mutants | 85% of 30, 70% of 20 control | passes; 93.3% of all, 85% of control; survivor 27 proved unreachable | [runs/021](runs/021_release_run.rst), [runs/019](runs/019_survivor_27_proof.rst) |
-| planted faults | every one caught | 5 of 5 caught | [runs/021](runs/021_release_run.rst) |
+| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | +18.5 ps (func) in signoff's timing on extracted parasitics, SRAM A read data to the adder's first stage | [runs/022](runs/022_router_load_and_eco_round.rst) |
+| hold, func | slack >= 0 at every corner | +5.1 ps at FF (channel 0's write-back queue to SRAM A's write data), +12.6 at TT, +16.8 at SS | [runs/022](runs/022_router_load_and_eco_round.rst) |
+| shift mode at 100 MHz | slack >= 0 | setup +4,486 ps at SS, hold +5.1 ps at FF | [runs/022](runs/022_router_load_and_eco_round.rst) |
+| adder loop, setup at SS (result register through the operand select into the first stage) | slack >= 0 | +307.7, +279.9 and +260.2 ps in channels 0, 1 and 2, skew -15.4, +0.1 and +14.8 ps; hold at FF +11.0, +14.1, +14.2 ps (`scripts/physical_report.py`; run 020's launch and capture arrivals in doc/plan.rst, Timing closure) | [runs/022](runs/022_router_load_and_eco_round.rst) |
+| channel trees, insertion and skew at SS | as small as the binding paths allow (plan, Timing closure) | 405 to 501 ps, skew 68.6 to 88.4 ps; free-running registers 462 to 486 ps | [runs/022](runs/022_router_load_and_eco_round.rst) |
+| clock slew | at most 60 ps at TT | 59.5 ps at TT on the worst of 19,760 clock pins (`scripts/physical_report.py`), 0.5 ps under the limit (listed below); the clocks check passes | [runs/022](runs/022_router_load_and_eco_round.rst) |
+| port registers against the mean arrival | signoff's allowance | 44.5 ps at SS against 55.6 ps (5% of the period) (signoff's clocks check) | [runs/022](runs/022_router_load_and_eco_round.rst) |
+| data slew | at most 320 ps (Liberty) | no pin over 320 ps at any corner, worst 268.4 ps at SS (electrical passes); on the extraction the ECO stage read no net over 288 ps | [runs/022](runs/022_router_load_and_eco_round.rst) |
+| throughput, lowest channel | 1000 products per kcycle | 1000 | [runs/022](runs/022_router_load_and_eco_round.rst) |
+| drain latency, last product to last sum | at most 133 cycles | 124 in the workload | [runs/022](runs/022_router_load_and_eco_round.rst) |
+| cells | planned about 50,000, ceiling 100,000 (x1.5 at synthesis) | 106,220 placed cells with taps, clock and hold buffers (`scripts/physical_report.py`); 102,771 cells at synthesis, 91,960 without buffers and ties (size passes) | [runs/022](runs/022_router_load_and_eco_round.rst) |
+| die area | at most 32,477 um2 | 32,182 um2 (152.187 x 211.462 um) | [runs/022](runs/022_router_load_and_eco_round.rst) |
+| utilization | 54% at the floorplan | 57.0% of the core after routing | [runs/022](runs/022_router_load_and_eco_round.rst) |
+| SLVT share | at most 25% of cells | 0.53% (565 of 106,220) | [runs/022](runs/022_router_load_and_eco_round.rst) |
+| static IR drop | at most 3% per rail | 1.86% on VDD, 1.83% on VSS, from the M9 pins (*estimate*: SRAMs at 1.5 mW each) | [runs/022](runs/022_router_load_and_eco_round.rst) |
+| power | recorded | 52.80 mW in signoff's workload at TT (*estimate*: the SRAMs at 1.5 mW each); 65.02 mW in the idle-ratio script's sustained window, 29.83 mW of it in the SRAMs | [runs/022](runs/022_router_load_and_eco_round.rst) |
+| idle power ratio | at most 15% | 1.36% at TT: standard cells 0.479 mW idle against 35.19 mW sustained (`scripts/idle_ratio.py`, extracted parasitics, final netlist's activity) | [runs/022](runs/022_router_load_and_eco_round.rst) |
+| detailed route | converged, no violations | 0 violations after 5 iterations (35,878, 5,442, 4,263, 187, 0), router 38 min on 14 threads, stage peak 38.7 GB | [runs/022](runs/022_router_load_and_eco_round.rst) |
+| DRC, LVS | clean | DRC passes (0 violations; 33,632 markers in the rules that stock blocks break too, not judged); LVS passes (metal and vias traced, no device extraction in the kit) | [runs/022](runs/022_router_load_and_eco_round.rst) |
+| equivalence with the RTL | proved | equiv and rtl pass | [runs/022](runs/022_router_load_and_eco_round.rst) |
+| scan | 17 chains shift clean | 17 chains (15 of 1,200, one of 1,199, one of 26), 42,247 bits, no error; every scan port buffered (electrical's port-buffer item passes) | [runs/022](runs/022_router_load_and_eco_round.rst) |
+| no unknown control output after reset | none | 501 samples, none unknown (`scripts/xcheck.py`) | [runs/022](runs/022_router_load_and_eco_round.rst) |
+| coverage | 90% lines and branches | passes; 99.7% lines, 99.6% branches | [runs/022](runs/022_router_load_and_eco_round.rst) |
+| mutants | 85% of 30, 70% of 20 control | passes; 93.3% of all, 90% of control; survivor 27 proved unreachable | [runs/022](runs/022_router_load_and_eco_round.rst), [runs/019](runs/019_survivor_27_proof.rst) |
+| planted faults | every one caught | 5 of 5 caught | [runs/022](runs/022_router_load_and_eco_round.rst) |
 
 Figures marked *estimate* rest on the SRAM's Liberty view, which the kit gives at the typical corner
 only: sign-off times the SRAM pins at SS and FF from that view with a 10% derate, and the power
@@ -88,13 +85,26 @@ channels (frozen), the testbench with coverage and mutants in CI, every mutant s
 checkout to GDS with a converged detailed route and a scripted ECO stage on sign-off's own extraction
 read at each corner alone, the register names, data and clock slew, port buffers on every scan port,
 setup and hold in both modes at every corner, routing, DRC and LVS, the loop's timing and the idle
-ratio on the routed layout, the own scripts, the hand-off views with their checks, SIGNOFF PASS, and release 1.0: one `make
-signoff SIGNOFF_MODE=--release` from a clean clone of 5bc9691 (run 021). `signoff/pending` is empty.
+ratio on the routed layout, the own scripts, the hand-off views with their checks, SIGNOFF PASS,
+release 1.0 (run 021), and release 1.1: one `make signoff` from a clean checkout in 2 h 16 min with
+the detailed router's CPU and time at about 45% of 1.0's, and hold at FF back above the ECO stage's
+5 ps margin (run 022). `signoff/pending` is empty.
 
-Open, and listed: hold at FF stands at +2.4 ps, under the ECO stage's own 5 ps margin, and the
-stage's hold pass (hold cells with a routed round) has never run to its end. The whole `make signoff`
-takes 6 h 19 min here (run 021), more than the five hours aimed at; the detailed route alone takes
-3 h 37 min. CI took 25 to 28 minutes in its last runs, more than the 20 minutes aimed at.
+Open, and listed:
+
+- The detailed route still peaks at 38.7 GB (1.0: 40.9 GB), against the aim of about 30 GB. The
+  router keeps every routed tile of a quarter of the die until that quarter is done, so its memory
+  follows the die's area; thread count and the allocator changed little (run 022).
+- The first routing iteration left 35,878 violations, 7% under 1.0's 38,748, against the aim of
+  about half. The rest of its violations are M2 end-of-line keep-outs and re-checks among the
+  standard cells' pins (run 022).
+- The worst clock pin's slew is 59.5 ps at TT against the 60 ps limit (1.0: 49.6 ps), since the
+  short clock nets lost their double spacing. It passes by 0.5 ps.
+- The ECO stage's routed round was measured in run 022 on 1.1's layout with the hold margin at 10 ps,
+  outside the release build, which left it nothing to do: 143 hold cells routed in 23 min 31 s with
+  no open net, and 35 of the 105,330 other nets' wires changed. Its detailed route still passes over
+  the whole die and peaked at 41.2 GB, against the aim of a few GB. Sign-off of that layout has no verdict on record (its run had not ended when this was written).
+- CI took 25 to 28 minutes in its last runs, more than the 20 minutes aimed at.
 
 The channel count was set to 3 from the first synthesis, the value in the accepted range of 3 to 5
 nearest to the planned 50,000 cells; the plan's size is corrected to about 105,000 cells with six SRAMs.
@@ -128,11 +138,10 @@ for the three proofs in `tests/formal/` (with Yices for `queue_oldest.sby`), and
   line but for the `*DATE` line of its header, or the target fails. `make signoff-checks` runs this
   part alone on the layout in `build/flow/`; on run 015's layout it took 62 min 25 s, the own scripts
   and views done 10 minutes before the sign-off run (runs/017). Each step's start is logged in `build/signoff_stages.txt` and the sign-off
-  run's output in `build/signoff.log`. In run 021, the release run, it took 5 h 17 min to GDS (3 h 37 min
-  of it in the detailed route) and 1 h 2 min for `make signoff-checks`, 6 h 19 min in all. In run 015 (own scripts and views still after the sign-off run)
-  it took 4 h 25 min to GDS (3 h 7 min of it in the detailed route, on 14 threads), 1 h 3 min for the
-  sign-off run, and the own scripts and views about another 70 minutes. It needs about 40 GB of memory
-  in the detailed route, so nothing else large can run beside it on a 48 GB machine.
+  run's output in `build/signoff.log`. In run 022, the build of release 1.1, it took 1 h 40 min to
+  GDS (43 min of it in the detailed route, on 14 threads) and 36 min for `make signoff-checks`,
+  2 h 16 min in all; run 021 (release 1.0, on a slower machine) took 6 h 19 min. It needs about
+  39 GB of memory in the detailed route, so nothing else large can run beside it on a 48 GB machine.
 - `make views` writes the hand-off views into `build/views/` from the final database and the
   sign-off extraction: GDS, abstract LEF, netlists with and without supplies, SDC for func and shift,
   SPEF and Liberty at SS, TT and FF, each timing view in an OpenROAD session of its own, and a
