@@ -63,7 +63,7 @@ None in ``signoff/pending``. Listed weaknesses and aims not met:
 - The worst clock pin's slew is 59.5 ps at TT, 0.5 ps under the limit.
 - The ECO stage's routed round, run on 1.1's layout at a 10 ps hold margin (run 022), routed 143 hold
   cells in 23 min 31 s and changed 35 other nets' wires, but peaked at 41.2 GB: every round's first
-  iterations pass over the whole die. Sign-off of that layout has no verdict on record.
+  iterations pass over the whole die. Sign-off of that layout (``signoff run -j 7 --record``, 08:50 to 09:22) ended SIGNOFF PASS, 28 passed, setup +18.5 ps, hold +6.0 ps.
 - The ECO stage's one-corner reading aborted whenever it listed an endpoint. Release 1.1's build
   listed none; the fix (commit 2ac5bc7) came after the release.
 

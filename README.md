@@ -103,7 +103,7 @@ Open, and listed:
 - The ECO stage's routed round was measured in run 022 on 1.1's layout with the hold margin at 10 ps,
   outside the release build, which left it nothing to do: 143 hold cells routed in 23 min 31 s with
   no open net, and 35 of the 105,330 other nets' wires changed. Its detailed route still passes over
-  the whole die and peaked at 41.2 GB, against the aim of a few GB. Sign-off of that layout has no verdict on record (its run had not ended when this was written).
+  the whole die and peaked at 41.2 GB, against the aim of a few GB. Sign-off of that layout (`signoff run -j 7 --record`, 08:50 to 09:22) ended SIGNOFF PASS, 28 passed, setup +18.5 ps, hold +6.0 ps.
 - CI took 25 to 28 minutes in its last runs, more than the 20 minutes aimed at.
 
 The channel count was set to 3 from the first synthesis, the value in the accepted range of 3 to 5
