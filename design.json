@@ -9,6 +9,7 @@
   "rtl/rdu_sync.sv",
   "rtl/rdu_reset_sync.sv",
   "rtl/rdu_clock_gate.sv",
+  "rtl/rdu_tie.sv",
   "rtl/rdu_ingress.sv",
   "rtl/rdu_write_queue.sv",
   "rtl/rdu_sched.sv",

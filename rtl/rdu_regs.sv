@@ -1,6 +1,7 @@
 // Register port on reg_clk with enables, status and sticky flag clears.
 module rdu_regs #(
-  parameter int CHANNELS = 4
+  parameter int         CHANNELS = 4,
+  parameter logic [7:0] VERSION  = 8'h01
 ) (
   input  logic                reg_clk,
   input  logic                reg_rst,
@@ -27,7 +28,6 @@ module rdu_regs #(
   localparam logic [3:0] ADDRESS_OVERFLOW = 4'h4;
 
   localparam logic [15:0] IDENTIFIER = 16'h5244;
-  localparam logic [7:0]  VERSION = 8'h01;
 
   logic                acknowledge_sync;
   logic [CHANNELS-1:0] busy_sync;
@@ -40,6 +40,7 @@ module rdu_regs #(
   logic                overflow_write;
   logic                acknowledge;
   logic [31:0]         read_value;
+  logic [7:0]          version;
   logic [31:0]         read_data;
 
   logic [CHANNELS-1:0] pending_invalid;
@@ -97,11 +98,22 @@ module rdu_regs #(
 
   assign reg_ack = acknowledge & ~reg_rst;
 
+  // VERSION TIES
+  // Each version bit has a tie cell of its own, so that a metal-only change
+  // can move the bit to the spare tie of the other value placed beside it.
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gen_version
+    rdu_tie #(
+      .VALUE(VERSION[bit_index])
+    ) u_version (
+      .value(version[bit_index])
+    );
+  end
+
   // READ
   always_comb begin
     read_value = '0;
     case (reg_addr)
-      ADDRESS_ID:       read_value = {IDENTIFIER, VERSION, 8'(CHANNELS)};
+      ADDRESS_ID:       read_value = {IDENTIFIER, version, 8'(CHANNELS)};
       ADDRESS_ENABLE:   read_value[CHANNELS-1:0] = enable;
       ADDRESS_BUSY:     read_value[CHANNELS-1:0] = busy_sync;
       ADDRESS_INVALID:  read_value[CHANNELS-1:0] = invalid_sync;

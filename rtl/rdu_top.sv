@@ -1,8 +1,9 @@
 // Multi-channel FP64 row-reduction slice with a shared result port and a register port.
 module rdu_top #(
-  parameter int CHANNELS    = 3,
-  parameter int CHANNEL_W   = (CHANNELS > 1) ? $clog2(CHANNELS) : 1,
-  parameter int SCAN_CHAINS = 17
+  parameter int         CHANNELS    = 3,
+  parameter int         CHANNEL_W   = (CHANNELS > 1) ? $clog2(CHANNELS) : 1,
+  parameter int         SCAN_CHAINS = 17,
+  parameter logic [7:0] VERSION     = 8'h01
 ) (
   // CLOCKS AND RESETS
   input  logic                   clk,
@@ -73,7 +74,8 @@ module rdu_top #(
 
   // REGISTER PORT
   rdu_regs #(
-    .CHANNELS (CHANNELS)
+    .CHANNELS (CHANNELS),
+    .VERSION  (VERSION)
   ) u_regs (
     .reg_clk           (reg_clk),
     .reg_rst           (reg_rst),

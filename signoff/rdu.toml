@@ -70,12 +70,11 @@ reason = "scan flops come from synthesis with SE and SI tied off; the flow joins
 what = "constant_output"
 names = [
   "reg_rdata[3]", "reg_rdata[4]", "reg_rdata[5]", "reg_rdata[6]", "reg_rdata[7]",
-  "reg_rdata[9]", "reg_rdata[10]", "reg_rdata[11]", "reg_rdata[12]", "reg_rdata[13]",
-  "reg_rdata[14]", "reg_rdata[15]", "reg_rdata[16]", "reg_rdata[17]", "reg_rdata[19]",
-  "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[26]",
-  "reg_rdata[27]", "reg_rdata[29]", "reg_rdata[31]"
+  "reg_rdata[16]", "reg_rdata[17]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]",
+  "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[29]",
+  "reg_rdata[31]"
 ]
-reason = "bits that read 0 at every address: above N-1 in the status registers, and 0 in the ID word 0x52440103 (doc/interface.rst, Register port)"
+reason = "bits that read 0 at every address: above N-1 in the status registers, and 0 in the identifier field 0x5244 of the ID word (doc/interface.rst, Register port); the version field, bits 15:8, comes from tie cells of its own that a metal change can move, so none of its bits is a constant output"
 
 [[allow]]
 what = "unread_input"
