@@ -40,6 +40,9 @@ export MACRO_PIN_HALO = 4.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# Spare clusters and the version ties are placed and fixed once the taps
+# stand, ahead of the power grid and global placement.
+export POST_TAPCELL_TCL = $(FLOW_DIR)/spares.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62

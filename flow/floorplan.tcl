@@ -14,6 +14,19 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 utl::info FLW 910 [format "Core %.2f um x %.2f um." [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]]
 
+# VERSION TIES
+# The tie fanout repair that follows would replace these ties with new ones.
+set version_ties 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_regs/gen_version\\?\[\d+\\?\]} [$inst getName]] && [string match TIE* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr version_ties
+  }
+}
+if {$version_ties != 8} {
+  utl::error FLW 912 "Found $version_ties version ties, not 8."
+}
+
 # EAST STRIP INVENTORY
 # Each channel's skid and its share of the merge sit east of SRAM B. The
 # largest skid sets the strip, so that the B macros stand in one column.

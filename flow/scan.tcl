@@ -64,16 +64,24 @@ proc clock_port { net } {
   return ""
 }
 
+# Spare flops are kept off the chains by name, so that a metal-only change
+# can take one without breaking a chain.
 set domains [dict create]
 set clock_of_net [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   set net [[$inst findITerm CLK] getNet]
   if {![dict exists $clock_of_net $net]} {
     dict set clock_of_net $net [clock_port $net]
   }
   dict lappend domains [dict get $clock_of_net $net] $inst
 }
+utl::info FLW 906 "Scan chains leave out $spare_flops spare flops."
 foreach port [dict keys $domains] {
   if {$port ni {clk reg_clk}} {
     utl::error FLW 901 "Scan flops clocked from '$port', neither clk nor reg_clk."

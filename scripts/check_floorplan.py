@@ -5,6 +5,7 @@ import re
 import sys
 from pathlib import Path
 
+SPARE = re.compile(r"^spare_")
 SYNCHRONIZER = re.compile(r"(^|/)u_(enable_sync|clear_sync|core_reset|reg_reset|sync_[a-z]+)/")
 CHANNEL_SRAM = re.compile(r"^gen_channel\\?\[(\d+)\\?\]\.u_channel/u_buffer_(a|b)/u_ram$")
 
@@ -214,13 +215,14 @@ def main():
                 failures += fail(f"pin {name} lies south of the band of channel {channel}")
 
     # SCAN FLOPS
-    scan = {name for name, (master, _) in placed["components"].items() if master.startswith("SDFH")}
+    scan = {name for name, (master, _) in placed["components"].items() if master.startswith("SDFH") and not SPARE.match(name)}
+    spare_flops = {name for name, (master, _) in placed["components"].items() if master.startswith("SDFH") and SPARE.match(name)}
     for name, (master, _) in placed["components"].items():
         if master.startswith("DFF") and not SYNCHRONIZER.search(name):
             failures += fail(f"flop {name} ({master}) is not a scan flop")
         if master.startswith("SDF") and SYNCHRONIZER.search(name):
             failures += fail(f"synchronizer flop {name} is a scan flop")
-    print(f"scan flops {len(scan)}")
+    print(f"scan flops {len(scan)}, spare flops kept off the chains {len(spare_flops)}")
 
     # SCAN CHAINS
     loads, drivers = {}, {}
@@ -286,6 +288,11 @@ def main():
         print(f"chain {index} on {domain}: {length} flops")
     if scan - stitched:
         failures += fail(f"{len(scan - stitched)} scan flops are on no chain")
+    for name in sorted(spare_flops):
+        for pin in ("D", "SI", "SE"):
+            net = net_of.get((name, pin))
+            if net is None or not SPARE.match(net):
+                failures += fail(f"spare flop {name} has {pin} on {net}, not on its cluster's tie")
 
     if failures:
         print(f"FLOORPLAN FAIL {failures} checks failed")

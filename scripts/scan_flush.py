@@ -106,8 +106,13 @@ def main():
     chains = [trace(chain, instances, assigns, driver) for chain in range(CHAINS)]
     lengths = [len(flops) for flops, _ in chains]
     parities = [parity for _, parity in chains]
-    scan_flops = {name for name, (cell, _) in instances.items() if cell.startswith("SDFH")}
+    scan_flops = {name for name, (cell, _) in instances.items() if cell.startswith("SDFH") and not name.startswith("spare_")}
+    spare_flops = {name for name, (cell, _) in instances.items() if cell.startswith("SDFH") and name.startswith("spare_")}
     stitched = {flop for flops, _ in chains for flop in flops}
+    if stitched & spare_flops:
+        fail(f"spare flops on a chain: {sorted(stitched & spare_flops)[:5]}")
+    if scan_flops - stitched:
+        fail(f"{len(scan_flops - stitched)} scan flops are on no chain")
     if min(lengths) == 0:
         fail(f"chain {lengths.index(0)} has no flops")
     with open(out / "chains.txt", "w") as listing:
@@ -154,6 +159,7 @@ def main():
         print(f"scan_chain_{chain}_errors {chain_errors[chain]}")
     print(f"scan_flops {len(scan_flops)}")
     print(f"scan_flops_on_chains {len(stitched)}")
+    print(f"scan_spare_flops_off_chains {len(spare_flops)}")
     print(f"scan_shift_cycles {len(words)}")
     print(f"scan_bits_checked {checked}")
     print(f"scan_bit_errors {errors}")
