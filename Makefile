@@ -36,7 +36,7 @@ place:
 
 # CI FLOW
 # Through global placement, then the flow checks in both modes and the
-# floorplan check on fresh DEF files.
+# floorplan and spare cell checks on fresh DEF files.
 CELL_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 
@@ -49,11 +49,15 @@ ci-flow:
 		CHECK_ODB=3_3_place_gp.odb CHECK_SDC=$(PROJECT_DIR)/constraints/func.sdc CHECK_DEF=$(STAGE_DIR)/3_3_place_gp.def
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/check.tcl RUN_LOG_NAME_STEM=ci_shift \
 		CHECK_ODB=3_3_place_gp.odb CHECK_SDC=$(PROJECT_DIR)/constraints/shift.sdc
-	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory -k check-floorplan check-spares
 
 check-floorplan:
 	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/check_floorplan.py --config $(PROJECT_DIR)/flow/config.mk \
 		--floorplan $(STAGE_DIR)/2_floorplan.def --placed $(STAGE_DIR)/3_3_place_gp.def --lef $(CELL_LEFS)
+
+.PHONY: check-spares
+check-spares:
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/check_spares.py --def $(STAGE_DIR)/3_3_place_gp.def --lef $(CELL_LEFS)
 
 # LATER STAGES
 # Timing is repaired at the slow and fast corners from the clock tree on.

@@ -7,7 +7,7 @@ import klayout.lay as lay
 
 COLOURS = {"channel0": 0xd9603b, "channel1": 0x3b8bd9, "channel2": 0x4caf50, "channel3": 0x9c6ade,
            "channel4": 0xe0b030, "shared": 0x7f7f7f, "macro": 0x303030, "physical": 0xdddddd,
-           "marker": 0xff0000}
+           "spare": 0xe6007e, "marker": 0xff0000}
 # A router marker is a few nm wide; it is drawn as a square of this side (um) so that it shows.
 MARKER_SIDE = 0.8
 
@@ -32,6 +32,8 @@ def group_of(instance, master):
         return "physical"
     if master.startswith("fakeregfile"):
         return "macro"
+    if instance.startswith("spare_"):
+        return "spare"
     match = re.match(r"gen_channel\\?\[(\d+)\\?\]", instance)
     if match:
         return f"channel{match.group(1)}"

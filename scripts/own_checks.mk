@@ -7,6 +7,10 @@ OWN_ODB ?= $(OWN_RESULTS)/6_final.odb
 OWN_NETLIST ?= $(OWN_RESULTS)/6_final.v
 OWN_SDC ?= $(PROJECT_DIR)/constraints/func.sdc
 OWN_MACRO_MODEL ?= $(PROJECT_DIR)/sim/fakeregfile_64x64.sv
+OWN_DEF ?= $(OWN_RESULTS)/6_final.def
+FLOW_HOME ?= /opt/orfs/flow
+OWN_LEFS ?= $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 
 # Sign-off writes one SPEF a corner, and CORNER in the path stands for its name. The value 'estimate'
 # takes placement estimates instead, for a database that is not routed yet.
@@ -19,12 +23,12 @@ OWN_CLOCK_CORNERS ?= SS TT FF
 OWN_SCRIPTS = $(PROJECT_DIR)/scripts
 OWN_RUN = cd $(PROJECT_DIR) && $(PYTHON_EXE)
 
-.PHONY: own-checks scan-flush xcheck idle-ratio physical-report
+.PHONY: own-checks scan-flush xcheck idle-ratio physical-report spare-cells
 
 # Each check is a target of its own, so that they can run side by side
 # (make -k -j). Run with -k, every check runs, and the target fails if any of
 # them failed.
-own-checks: scan-flush xcheck idle-ratio physical-report
+own-checks: scan-flush xcheck idle-ratio physical-report spare-cells
 
 scan-flush:
 	@mkdir -p $(OWN_DIR)
@@ -51,3 +55,8 @@ physical-report:
 	$(OWN_RUN) $(OWN_SCRIPTS)/physical_report.py --odb $(OWN_ODB) --spef $(OWN_SPEF) --sdc $(OWN_SDC) \
 		--corners $(OWN_CLOCK_CORNERS) --out $(OWN_DIR)/physical_report > $(OWN_DIR)/physical_report.txt; \
 		status=$$?; cat $(OWN_DIR)/physical_report.txt; exit $$status
+
+spare-cells:
+	@mkdir -p $(OWN_DIR)
+	$(OWN_RUN) $(OWN_SCRIPTS)/check_spares.py --def $(OWN_DEF) --lef $(OWN_LEFS) > $(OWN_DIR)/spare_cells.txt; \
+		status=$$?; cat $(OWN_DIR)/spare_cells.txt; exit $$status
