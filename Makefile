@@ -216,3 +216,6 @@ include $(PROJECT_DIR)/scripts/own_checks.mk
 
 # HAND-OFF VIEWS
 include $(PROJECT_DIR)/scripts/views.mk
+
+# METAL-ONLY CHANGE
+include $(PROJECT_DIR)/scripts/metal_eco.mk

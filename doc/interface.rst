@@ -122,7 +122,9 @@ Address Name       Access   Reset         Bits
 others  reserved   read     0             reads 0, writes are ignored and acknowledged
 ======= ========== ======== ============= ==========================================================
 
-Bits above N-1 read 0. ENABLE, BUSY and the flags cross between ``clk`` and ``reg_clk`` through
+Bits above N-1 read 0. The version field is 0x01 in this release. It is set by the ``VERSION``
+parameter and driven by one tie cell a bit, so a later metal-only change can set it to any value.
+ENABLE, BUSY and the flags cross between ``clk`` and ``reg_clk`` through
 two-flop synchronizers, so a change takes two to three cycles of the receiving clock to be seen.
 
 Enables
