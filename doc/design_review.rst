@@ -5,7 +5,7 @@ The plan was reviewed twice before the RTL by readers who had no part in it and 
 requirements and the plan. Each finding below has a concrete failing case. The table keeps the case, its
 severity, the fix in the plan and the test or run that covers it. Findings DR-1 to DR-8 come from the
 first review and R2-1 to R2-4 from the second. OF-1 to OF-4 were found while writing the reference
-model.
+model. ER-R1 to ER-R5 come from the review of the plan's ECO-readiness section (release 1.2).
 
 Severity: high means a wrong sum, a lost product or a missed requirement in normal use; medium means a
 missed requirement in a corner case.
@@ -148,6 +148,51 @@ missed requirement in a corner case.
      - The drain decides its first step (line 0, column 1) in the swap cycle itself, with a constant
        read address.
      - The model's stall count over the search (none for one channel alone).
+   * - ER-R1
+     - A spare scan flop placed with its clock pin tied stops the scan step, which traces every scan
+       flop's clock to a port, and the floorplan check then finds scan flops on no chain. The constrained
+       check also reads it as an unclocked endpoint.
+     - high
+     - Spare flops are clocked sinks from their creation, with D, SI and SE tied, and are kept off the
+       chains by name in the scan step, the floorplan check and the scan flush.
+     - CI flow (``check-floorplan`` prints the spare flops kept off the chains and fails a spare whose
+       D, SI or SE is not on its cluster's tie); the scan flush and the constrained check in run 023.
+   * - ER-R2
+     - The floorplan stage's tie fanout repair runs after the footprint script, gives every tie load a
+       tie of its own and deletes the synthesised ties, so the tie of the other value beside a version
+       bit disappears and setting that bit needs a new cell.
+     - high
+     - The version ties are marked dont_touch in the footprint script, ahead of the repair, and every
+       spare tie is created after it, once the taps stand.
+     - ``scripts/check_spares.py`` in CI on the placed DEF and among the own checks on the final DEF (a
+       tie of each value within 10 um of every version bit's load); run 023.
+   * - ER-R3
+     - With the worst clock pin at 59.5 ps against 60 ps, a spare flop hung on a sized leaf by metal
+       (one more sink and 15 um of wire) can fail the clocks check, and most leaves in a channel come
+       from leaf clock gates, so the spare would inherit an unrelated enable.
+     - high
+     - Spare flops are sinks of the tree from its build, on a free-running branch of ``clk``
+       (``reg_clk`` beside the register port), and the clock slew margin is restored in the same
+       release.
+     - Run 023 (clock slew in the physical report and the clocks check; the spare branch in the tree
+       log).
+   * - ER-R4
+     - The timing ECO stage swaps thresholds, inserts new cells, removes and replaces the fill, and
+       destroys wires only on nets of new or resized cells. A rewired version bit keeps its old wire on
+       the load pin, so the round ends in a short or an open, and the swaps fail the base layers.
+     - high
+     - The metal-only change is a script of its own that adds, swaps and moves no cell, keeps the
+       fill, and destroys the wires of every net whose connections change, found by comparing
+       connections.
+     - Run 024 (frozen base layers, routing and lvs on the changed layout).
+   * - ER-R5
+     - At version 0x02 the ID word is 0x52440203, so ``reg_rdata[8]`` reads 0 at every address and
+       ``reg_rdata[9]`` no longer does, and the structure check fails on an unlisted constant output.
+     - medium
+     - The change's configuration derives its allow list again for the new ID word. Once the version
+       field comes from tie cells of its own, the structure check reads none of its bits as a constant,
+       so the list derived for 0x52440203 equals release 1.2's and names no version bit.
+     - Structure check of run 024 (``signoff/rdu_eco.toml``) and of run 023.
 
 Planted faults
 --------------

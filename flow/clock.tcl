@@ -30,6 +30,39 @@ if {!$taken_off} {
     }
   }
   utl::info FLW 930 "Took [llength $srams] SRAMs off the clock tree."
+
+  # SPARE FLOPS ON A BRANCH OF THEIR OWN
+  # As sinks of the free-running register tree, the spare flops spread that
+  # tree over the whole die and the builder then delayed every other branch
+  # to match it: clk_regs went from 32 to 119 sinks, the port registers' mean
+  # arrival rose by about 50 ps and setup at global route fell from +20.0 to
+  # -25.8 ps (run 023). They get a free-running branch of their own instead,
+  # from a buffer that the tree builder sees as one more sink of clk.
+  set clock_net [[$block findBTerm clk] getNet]
+  set spares {}
+  foreach iterm [$clock_net getITerms] {
+    if {[string match spare_* [[$iterm getInst] getName]]} {
+      lappend spares $iterm
+    }
+  }
+  set spare_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_spare]
+  set spare_net [odb::dbNet_create $block clknet_spare]
+  $spare_net setSigType CLOCK
+  [$spare_buffer findITerm A] connect $clock_net
+  [$spare_buffer findITerm Y] connect $spare_net
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $spares {
+    $iterm disconnect
+    $iterm connect $spare_net
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $spare_buffer setLocation [expr {$sum_x / [llength $spares]}] [expr {$sum_y / [llength $spares]}]
+  $spare_buffer setPlacementStatus PLACED
+  detailed_placement
+  utl::info FLW 938 "[llength $spares] spare flops on clknet_spare."
   return
 }
 
