@@ -245,8 +245,20 @@ tree below each clock gate that came to 1,042 nets, 557 of them spanning less th
 costs the detailed router most where those trees sit among the flop arrays: a 35 x 35 um window
 beside SRAM A took 22 min 34 s of CPU in the router's first iteration with the rules and 5 min 45 s
 without them (run 022). The flow therefore keeps the rule only on clock nets whose pins span 50 um
-or more (``CLOCK_RULE_SPAN``), the 13 trunks across the block, where coupling along the wire matters.
+or more (``CLOCK_RULE_SPAN``), the trunks across the block, where coupling along the wire matters.
 The short nets below the clock gates keep default spacing.
+
+Where several gated trees cover the same registers, as the skid's entry gates do, the tree builder
+puts their leaf buffers on shared branch points, and legalization lines them up in a column beside the
+registers. In release 1.1 the worst clock pin (59.5 ps at TT) hung on such a leaf: a BUFx12f 24 um from
+the centre of its ten registers, whose wire routed 74 um, 83% of it on M2 and M3, with 3.1 kohm and half
+of its 11 fF coupled to the neighbouring leaves. That leaf never carried the rule. The placement
+estimate read the pin at 36 ps at SS, far under the repair limit below, and a BUFx24 in place of the
+BUFx12f would have taken only 2 ps off. After the tree is built, every buffer that drives only
+registers spanning less than ``CLOCK_RULE_SPAN`` and stands outside their box, more than 10 um
+(``CLOCK_LEAF_REACH``) from their centre, is moved to that centre before legalization.
+The upper nets of the skid's and the write queue's gated trees then reach out to those buffers, and
+15 of them span 50 um or more and keep the rule, 28 nets in all against 13 without the move.
 
 The tree builder has no slew target, so the flow mends the tree after it is built. Every clock pin
 (registers, clock gates, SRAMs) must see at most 60 ps at TT after extraction. The slow corner gives

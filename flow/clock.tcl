@@ -66,6 +66,65 @@ if {!$taken_off} {
   return
 }
 
+proc inst_center { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# LEAF BUFFERS TO THEIR REGISTERS
+# Where several gated trees cover the same registers, as under the skid's
+# gates, the tree builder puts their leaf buffers on shared branch points and
+# legalization lines them up in a column. In release 1.1 such buffers stood
+# 20 to 26 um from their registers, and their leaf wires routed on M2 and M3
+# at twice the resistance of the placement estimate (36 ps at SS there, 59.5
+# ps at TT after extraction). A buffer that drives only registers, stands
+# outside their bounding box and more than CLOCK_LEAF_REACH from their centre
+# is moved to the centre. Registers that span CLOCK_RULE_SPAN or more hang
+# from a trunk, and their buffer stays where it is, as do dummy loads.
+set leaf_reach [expr {$::env(CLOCK_LEAF_REACH) * $dbu}]
+set leaf_moves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set registers {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+      lappend registers $inst
+    } elseif {![string match clkload* [$inst getName]]} {
+      incr others
+    }
+  }
+  if {$driver eq "" || $others || ![llength $registers]} continue
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  set xs {}
+  set ys {}
+  foreach inst $registers {
+    lassign [inst_center $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set count [llength $registers]
+  set centre_x [expr {[tcl::mathop::+ {*}$xs] / $count}]
+  set centre_y [expr {[tcl::mathop::+ {*}$ys] / $count}]
+  lassign [inst_center $driver] x y
+  if {abs($x - $centre_x) + abs($y - $centre_y) <= $leaf_reach} continue
+  set low_x [tcl::mathfunc::min {*}$xs]
+  set high_x [tcl::mathfunc::max {*}$xs]
+  set low_y [tcl::mathfunc::min {*}$ys]
+  set high_y [tcl::mathfunc::max {*}$ys]
+  if {$high_x - $low_x + $high_y - $low_y >= $::env(CLOCK_RULE_SPAN) * $dbu} continue
+  if {$x >= $low_x && $x <= $high_x && $y >= $low_y && $y <= $high_y} continue
+  set box [$driver getBBox]
+  $driver setLocation [expr {$centre_x - [$box getDX] / 2}] [expr {$centre_y - [$box getDY] / 2}]
+  $driver setPlacementStatus PLACED
+  incr leaf_moves
+}
+utl::info FLW 939 "Moved $leaf_moves leaf clock buffers to their registers."
+
 # CLOCK NET RULES
 source [file join [file dirname [info script]] clock_rules.tcl]
 prune_clock_rules $::env(CLOCK_RULE_SPAN)
@@ -164,11 +223,6 @@ set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set repeater_reach [expr {40 * $dbu}]
 set repeater_cluster [expr {15 * $dbu}]
 set repeaters 0
-
-proc inst_center { inst } {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 set_propagated_clock [all_clocks]
 set clock_pins [get_pins -hierarchical {*/CLK */rclk */wclk}]

@@ -15,6 +15,7 @@ proc prune_clock_rules { span } {
     set ys {}
     foreach iterm [$net getITerms] {
       lassign [$iterm getAvgXY] found x y
+      if {!$found} continue
       lappend xs $x
       lappend ys $y
     }
@@ -23,6 +24,7 @@ proc prune_clock_rules { span } {
       lappend xs [$box xCenter]
       lappend ys [$box yCenter]
     }
+    if {![llength $xs]} continue
     set xs [lsort -integer $xs]
     set ys [lsort -integer $ys]
     set length [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]

@@ -62,8 +62,12 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 # The double-spacing rule stays on clock nets whose pins span 50 um or more,
-# the trunks across the block (13 nets in the tree of run 022).
+# the trunks across the block (13 nets in the tree of run 022, 28 once the
+# leaf buffers stand beside their registers).
 export CLOCK_RULE_SPAN = 50
+# Leaf buffers outside their registers' box and more than this many um from
+# its centre are moved to the centre after the tree is built.
+export CLOCK_LEAF_REACH = 10
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export FLOW_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 export SLVT_LIMIT = 25
