@@ -59,6 +59,16 @@ check-floorplan:
 check-spares:
 	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/check_spares.py --def $(STAGE_DIR)/3_3_place_gp.def --lef $(CELL_LEFS)
 
+# FROZEN PINS
+# flow/pins.tcl holds every signal pin of release 1.1's final database.
+PINS_ODB ?= $(STAGE_DIR)/6_final.odb
+PINS_SOURCE ?= the final database of release 1.1 (commit ca4bd74, run 022)
+
+.PHONY: freeze-pins
+freeze-pins:
+	PINS_ODB=$(PINS_ODB) PINS_FILE=$(PROJECT_DIR)/flow/pins.tcl PINS_SOURCE="$(PINS_SOURCE)" \
+		openroad -no_init -exit $(PROJECT_DIR)/scripts/freeze_pins.tcl
+
 # LATER STAGES
 # Timing is repaired at the slow and fast corners from the clock tree on.
 # Placement keeps the synthesis corner alone, as in the CI flow.
@@ -93,6 +103,8 @@ ECO_HOLD_MARGIN ?= 5
 # Once a pin is over the slew limit on the extracted wires, every net with
 # pins over the limit less this many percent gets buffers.
 ECO_SLEW_MARGIN ?= 10
+# Port registers are brought this many ps inside sign-off's arrival limit.
+ECO_PORT_MARGIN ?= 5
 # The extraction runs its three corners beside each other; seven jobs keep
 # its memory well inside the machine's.
 ECO_JOBS ?= 7
@@ -108,7 +120,8 @@ eco: $(STAGE_DIR)/5_4_eco.odb
 # that the round changed into build/eco/round_changes.txt.
 ECO_RUN = $(ORFS) $(LATE_CORNERS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl \
 	ECO_DIR=$(ECO_DIR) ECO_SPEF_DIR=$(ECO_DIR)/extract/parasitics \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	ECO_PORT_MARGIN=$(ECO_PORT_MARGIN)
 ECO_CHECK = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_check.tcl ECO_SPEF_DIR=$(ECO_DIR)/extract/parasitics
 
 $(STAGE_DIR)/5_4_eco.odb: $(ECO_START).odb $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/eco_check.tcl $(PROJECT_DIR)/flow/hold.tcl

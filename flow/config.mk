@@ -31,9 +31,13 @@ export CLOCK_GATE_MIN_FLOPS = 4
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 1.4
-export CORE_MARGIN = 2
+# The outline and core of release 1.1 are held, since the level above
+# places the block by them. They came from 54% starting utilization of the
+# synthesised netlist at an aspect ratio of 1.4 with 2 um margins, which
+# STARTING_UTILIZATION still gives the east strip's width.
+export DIE_AREA = 0 0 152.187 211.462
+export CORE_AREA = 2.052 2.160 150.174 209.250
+export STARTING_UTILIZATION = 54
 export SOUTH_BAND_HEIGHT = 10
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PIN_HALO = 4.0

@@ -1,8 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # OUTLINE
-# The core comes from CORE_UTILIZATION over the scan-swapped netlist and the
-# SRAMs, so it follows the register inventory of the synthesis.
+# The core is release 1.1's (DIE_AREA, CORE_AREA).
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
@@ -11,7 +10,7 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set utilization [expr {$::env(STARTING_UTILIZATION) / 100.0}]
 utl::info FLW 910 [format "Core %.2f um x %.2f um." [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]]
 
 # VERSION TIES
@@ -111,31 +110,8 @@ foreach lower $macros {
 }
 
 # PINS
-# Products enter on the west edge inside their channel's band, results leave
-# on the east edge, and clock, resets, register port and scan use the south
-# edge with clk in the middle.
-set port_names [lmap bterm [$block getBTerms] {$bterm getName}]
-for {set channel 0} {$channel < $channels} {incr channel} {
-  lassign [channel_band $channel] band_low band_high
-  set names {}
-  foreach name $port_names {
-    if {[regexp {^prod_(valid|ready|last)\[(\d+)\]$} $name -> kind bit] && $bit == $channel} {
-      lappend names $name
-    } elseif {[regexp {^prod_value\[(\d+)\]$} $name -> bit] && $bit / 64 == $channel} {
-      lappend names $name
-    } elseif {[regexp {^prod_row\[(\d+)\]$} $name -> bit] && $bit / 16 == $channel} {
-      lappend names $name
-    }
-  }
-  set_io_pin_constraint -pin_names $names -region left:[format %.3f $band_low]-[format %.3f $band_high]
-}
-set_io_pin_constraint -pin_names [lsearch -all -inline $port_names res_*] -region right:*
-
-set die [$block getDieArea]
-set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set_io_pin_constraint -pin_names clk -region bottom:[expr {$middle - 2}]-[expr {$middle + 2}]
-set register_names [concat reg_clk reg_rst_n [lsearch -all -inline -regexp $port_names {^reg_(req|ack|write|addr|wdata|rdata)}]]
-set_io_pin_constraint -pin_names $register_names -region bottom:[expr {[$die xMin] / double($dbu)}]-[expr {$middle - 3}]
-set test_names [concat rst_n [lsearch -all -inline $port_names scan_*]]
-set_io_pin_constraint -pin_names $test_names -region bottom:[expr {$middle + 3}]-[expr {[$die xMax] / double($dbu)}]
-place_pins -hor_layers M4 -ver_layers M5
+# Every pin stands where release 1.1 placed it: products on the west edge
+# in their channel's band, results on the east edge, and clock, resets,
+# register port and scan on the south edge with clk in the middle.
+# flow/pins.tcl is written from 1.1's final database (make freeze-pins).
+source [file join [file dirname [info script]] pins.tcl]

@@ -139,7 +139,7 @@ def main():
             raise SystemExit(f"FLOORPLAN FAIL no LEF size for {master}")
         used += sizes[master][0] * sizes[master][1]
     utilization = 100 * used / core_area
-    target = float(settings["CORE_UTILIZATION"])
+    target = float(settings["STARTING_UTILIZATION"])
     print(f"utilization {utilization:.1f}% (target {target:.0f}%)")
     if abs(utilization - target) > 2.0:
         failures += fail(f"utilization {utilization:.1f}% is not within 2 points of {target:.0f}%")
