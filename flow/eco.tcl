@@ -168,6 +168,92 @@ set leaf_swaps 0
 set slew_swaps 0
 set slew_nets {}
 if {$eco_pass eq "swaps"} {
+  # PORT REGISTER ARRIVAL
+  # Sign-off's clocks check holds every register on a port path within 5% of
+  # the period of the mean clock arrival at the registers, at every corner.
+  # Run 023's tree clocked two row-table registers of channel 1 62.4 ps after
+  # the mean at SS (limit 55.6 ps), behind two of the tree builder's delay
+  # buffers. A port register later than the limit less ECO_PORT_MARGIN has
+  # the clock cells of its path moved to the next faster threshold, one at a
+  # time from the register back towards the root, until it is inside. Swaps
+  # below the register's own clock gate move that gate's registers alone. The
+  # arrivals and means are sign-off's own SDC helper's, at the slow corner
+  # alone, since this session holds both corners and mixes their clock
+  # arrivals at the fast one (run 023 read two registers past the limit at SS
+  # alone, and dozens here at the fast corner).
+  set port_limit [expr {(0.05 * [get_property [get_clocks clk] period] - $::env(ECO_PORT_MARGIN)) * 1e-12}]
+  set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in {clk reg_clk} ? [continue] : $port}}]
+  set port_clock_pins {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 20000 -endpoint_path_count 1] {
+    lappend port_clock_pins [get_full_name [get_property $path endpoint]]
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 20000 -endpoint_path_count 1] {
+    lappend port_clock_pins [get_full_name [get_property $path startpoint]]
+  }
+  set port_registers {}
+  foreach name [lsort -unique $port_clock_pins] {
+    set inst [file dirname $name]
+    if {[regexp {^(SDFH|DFF)} [get_property [get_cells $inst] ref_name]] && $inst ni $port_registers} {
+      lappend port_registers $inst
+    }
+  }
+
+  proc port_lateness { register limit } {
+    lassign [::clock_arrival::measure clk] name pins means
+    foreach pin [dict keys $pins] {
+      if {[sta::get_full_name $pin] eq "$register/CLK"} {
+        return [expr {[dict get $pins $pin slow] - [dict get $means slow] - $limit}]
+      }
+    }
+    return 0
+  }
+
+  lassign [::clock_arrival::measure clk] name pins means
+  set late_registers {}
+  dict for {pin corners} $pins {
+    set register [file dirname [sta::get_full_name $pin]]
+    if {$register ni $port_registers} continue
+    if {[dict get $corners slow] - [dict get $means slow] > $port_limit} {
+      lappend late_registers $register
+    }
+  }
+  set port_swaps 0
+  foreach register $late_registers {
+    # A swap high in the tree moves the mean with the register, so the walk
+    # stops at the first swap that gains less than 0.5 ps, and undoes it.
+    set net [get_nets -of_objects [get_pins $register/CLK]]
+    set late [port_lateness $register $port_limit]
+    while {$late > 0} {
+      set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+      if {$driver eq ""} break
+      set cell [get_full_name [$driver instance]]
+      if {![regexp {^(BUF|ICG)} [get_property [get_cells $cell] ref_name]]} break
+      set undo {}
+      if {[swap_vt $cell R L]} {
+        set undo {L R}
+      } elseif {[swap_vt $cell L SL]} {
+        set undo {SL L}
+      }
+      if {[llength $undo]} {
+        sta::delays_invalid
+        set before $late
+        set late [port_lateness $register $port_limit]
+        if {$before - $late < 0.5e-12} {
+          swap_vt $cell {*}$undo
+          sta::delays_invalid
+          set late $before
+          break
+        }
+        incr port_swaps
+        continue
+      }
+      set input [expr {[string match ICG* [get_property [get_cells $cell] ref_name]] ? "CLK" : "A"}]
+      set net [get_nets -of_objects [get_pins $cell/$input]]
+    }
+    utl::info FLW 956 [format "Port register %s: %.1f ps past the limit after the swaps." $register [expr {$late * 1e12}]]
+  }
+  utl::info FLW 957 "Port registers: [llength $port_registers] on clk, [llength $late_registers] past [expr {$port_limit * 1e12}] ps, $port_swaps clock cells swapped."
+
   # SETUP BY THRESHOLD SWAPS
   # Cells on paths short of the margin at either corner are moved to the next
   # faster threshold (RVT, LVT, SLVT). A swap keeps the footprint and the pins,
