@@ -6,7 +6,10 @@ chip's 32, built for 900 MHz on ``clk``. These notes say what the level above mu
 it can rely on. Ports and registers are specified in ``doc/interface.rst``, the schedule and budgets
 in ``doc/plan.rst``. Figures name the run that gave them. Run 022 (``runs/022_router_load_and_eco_round.rst``,
 SIGNOFF PASS) built the layout of release 1.1 from a clean checkout, and these notes cite it. Release 1.0
-(commit 5bc9691, runs 020 and 021) had the same pins, outline, views and constraints.
+(commit 5bc9691, runs 020 and 021) had the same pins, outline, views and constraints. Release 1.2, in
+progress, holds this outline and every pin (``flow/pins.tcl``) and reads the same ID word, 0x52440103.
+Its version field (bits 15:8) can be changed by a metal-only change, and its spare cells are listed in
+``doc/plan.rst`` (ECO readiness).
 
 Views
 -----

@@ -416,9 +416,39 @@ needs 16,756.7 / 0.54 = 31,031 um2 of core. At a height of 1.4 times the width t
 208.4 um, which the row and site grid rounds to 148.82 um by 208.17 um (30,980.7 um2, 54.1%). A 2 um
 margin on every side, on the same grid, gives a die of 152.879 um by 212.431 um, or 32,476 um2
 (``IFP-0100`` to ``IFP-0104`` in the floorplan log). Since RTL freeze this die area is a goal of the
-sign-off configuration. The die is not fixed in the flow but follows from the netlist by the same rule:
+sign-off configuration. Up to release 1.1 the die followed from the netlist by the same rule:
 the synthesis of 628dcc7 gives 102,777 instances with 16,601.5 um2 at the floorplan, and so a die of
-152.187 um by 211.462 um (32,182 um2, run 015's floorplan log), within the goal.
+152.187 um by 211.462 um (32,182 um2, run 015's floorplan log), within the goal. From release 1.2 on,
+that outline and core are fixed in the flow (``DIE_AREA``, ``CORE_AREA``), and every signal pin is placed
+where 1.1's final database has it (``flow/pins.tcl``, written by ``make freeze-pins``), since the level
+above places the block by them. The version ties of 1.2 changed the netlist's area a little, and the
+rule then gave an outline 0.03 um wider, on which the pin placer moved 62 pins (run 023).
+
+ECO readiness
+-------------
+
+The block is placed 32 times on the chip, so a late fix must be possible in the metal layers alone.
+
+- Spare cells stand in 88 clusters on a grid of about 18.5 um by 18.8 um over the core, so that no cell
+  lies more than 15 um from one. A cluster holds two inverters, a buffer, NAND2, NOR2, AO21, OA21,
+  XOR2, an HB4 and an HB1 hold cell, an SDFH flop and a tie of each value (1,144 cells, about 1% of the
+  placed cells). Every input is on the cluster's tie low and every output is open. They are placed and
+  fixed once the taps stand (``flow/spares.tcl``), ahead of the power grid and global placement, and
+  all but the flops are dont_touch, so that no repair sizes, buffers, moves or removes them.
+- Spare flops are clocked sinks of the tree from its build, on a free-running branch of ``clk`` of
+  their own (``clkbuf_spare``), and one beside the register port on ``reg_clk``. Hung on the
+  free-running register tree instead, they spread that tree over the die and delayed every other
+  branch (run 023). They are kept off the scan chains by name.
+- Each bit of the ID register's version field is driven by a tie cell of its own (``rtl/rdu_tie.sv``),
+  kept through synthesis and marked dont_touch ahead of the floorplan's tie fanout repair. It is placed
+  above its ``reg_rdata`` pin, next to the read logic, with a spare tie of the other value beside it.
+- ``scripts/check_spares.py`` holds the clusters, the distance to them and the version ties' reach to
+  these rules, in CI on the placed design and among the own checks on the final one.
+- A metal-only change is a script on the final database (``flow/metal_eco.tcl``, ``make metal-eco``),
+  with its RTL and bench change as a patch in ``eco/`` applied to a copy, and its own sign-off
+  configuration ``signoff/rdu_eco.toml`` that keeps the base layers, pins and outline frozen. It adds,
+  swaps and moves no cell, leaves the fill in place, and destroys and reroutes the wires of every net
+  whose connections change.
 
 Size
 ----

@@ -1,6 +1,53 @@
 Moorhen-RDU releases
 ====================
 
+Release 1.2 (not yet released)
+------------------------------
+
+Release 1.2 makes a late fix possible in the metal layers alone. It adds 1,144 spare cells in 88
+clusters, drives each bit of the ID register's version field from a tie cell of its own with a spare
+tie of the other value beside it, and moves the clock tree's far leaf buffers to their registers,
+which restores the clock slew margin (plan, ECO readiness and Clock tree). Function, constraints,
+port budgets and every target are 1.1's; the version field still reads 0x01.
+
+Its first ``make signoff`` from a clean clone (run 023, commit ea732a2, 1 h 57 min) ended SIGNOFF FAIL
+on one item: two port registers of channel 1 arrived 62.4 ps after the mean clock arrival at SS,
+against 55.6 ps. Its pin placer also moved 62 pins off 1.1's places, since the outline then followed
+a netlist 0.03 um wider. The flow now holds 1.1's outline and pins (commit 90cc48b), and the ECO stage
+brings late port registers inside the limit by threshold swaps on their clock path (commit 80f579a).
+No ``make signoff`` of a commit with both fixes has run yet, so 1.2 is not signed off, and the metal-only
+change (``make metal-eco``) has not run on a 1.2 final database.
+
+============================================ ====================== ======================
+Figure                                       1.2 build (run 023)    1.1 (run 022)
+============================================ ====================== ======================
+sign-off verdict                             FAIL (clocks: port     PASS
+                                             registers' arrival)
+spare cells, clusters                        1,152 with 8 version   none
+                                             spare ties, 88
+largest distance to a spare cluster          13.95 um               n/a
+whole ``make signoff``                       1 h 57 min             2 h 16 min
+flow to GDS                                  1 h 20 min             1 h 40 min
+detailed route stage                         38 min 9 s             43 min 10 s
+router CPU                                   7 h 10 min             7 h 45 min
+router peak memory (stage)                   38.9 GB                38.7 GB
+route, violations per iteration              35,756, 5,712, 3,939,  35,878, 5,442, 4,263,
+                                             104, 5, 0              187, 0
+setup at SS, func                            +9.6 ps                +18.5 ps
+hold at FF                                   +5.1 ps                +5.1 ps
+clock slew at TT, worst pin                  44.7 ps                59.5 ps
+port registers against the mean, SS          62.4 ps (limit 55.6)   44.5 ps
+power, sign-off's workload at TT             53.36 mW               52.80 mW
+static IR drop, worse rail                   1.87%                  1.86%
+idle power ratio                             2.84%                  1.36%
+placed cells                                 106,972                106,220
+SLVT share                                   0.63%                  0.53%
+utilization after routing                    57.27%                 57.01%
+============================================ ====================== ======================
+
+Both runs ran on this machine. Run 022's detailed-route stage time includes its antenna check. The
+idle ratio rose because the spare flops' clock branch runs in idle too.
+
 Release 1.1
 -----------
 

@@ -30,6 +30,9 @@ Run Purpose                  Stage        WNS ps   TNS ns    Hold ps  Overflow  
 021 release run, PASS        sign-off     +13.0     0.000     +2.4     0         0     15,966    5bc9691
 022 windows, clock rules     detail route n/a      n/a       n/a      n/a       n/a   n/a       488a7e6
 022 release 1.1 build, PASS  sign-off     +18.5     0.000     +5.1     0         0     15,968    009fa3c
+023 spares on clk_regs       global route -25.8*    -0.054    +7.7*    0         n/a   n/a       92aa934
+023 spares' own branch       global route +20.0*    0.000     +8.4*    0         n/a   n/a       550e8bc
+023 release 1.2 build, FAIL  sign-off     +9.6      0.000     +5.1     0         0     16,046    ea732a2
 === ======================== ============ ======== ========= ======== ========= ===== ========= =======
 
 Records: ``001_channel_count.rst``, ``002_mutants.rst`` (bench only), ``003_place_four_channels.rst``,
@@ -42,6 +45,8 @@ Records: ``001_channel_count.rst``, ``002_mutants.rst`` (bench only), ``003_plac
 routed database; the first pass opened a net, lvs and routing failed), ``021_release_run.rst`` (release
 run: one ``make signoff SIGNOFF_MODE=--release`` from a clean clone), ``022_router_load_and_eco_round.rst``
 (windows of 1.0's databases routed alone, release 1.1's ``make signoff`` from a clean clone, and the ECO
-stage's routed round on its layout).
+stage's routed round on its layout), ``023_spares_and_release_build.rst`` (spare cells, version ties,
+leaf buffers moved; the first ``make signoff`` of release 1.2 from a clean clone failed the port
+registers' arrival).
 (*) Hold with both corners loaded in the flow's session, not at FF alone; for 013 and 014, the ECO
 script's reading of sign-off's extraction, worst of SS and FF.

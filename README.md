@@ -31,13 +31,20 @@ beside it, and its figures are the record in `runs/signoff.csv`. `signoff run --
 on that layout at commit ca4bd74, whose flow inputs equal 009fa3c's. Release 1.0 (commit
 5bc9691, run 021) is described with 1.1 in [doc/release.rst](doc/release.rst).
 
-What 1.1 changed: the clock tree keeps its double-spacing rule only on the 13 trunks that span 50 um
-or more, where the tree builder had put it on 1,042 clock nets, most of them short nets below the clock
-gates among the flop arrays. That rule was what made the detailed router slow there (windows in
-run 022). The router's CPU and time fell to about 45% of 1.0's on the same kind of machine, and the
-whole run from 6 h 19 min (run 021, a slower machine) to 2 h 16 min. The ECO stage's hold pass now
-runs for every endpoint under its own 5 ps margin at the fast corner alone, in a routed round that
-keeps every other net's wires; on 1.1's layout no endpoint was under the margin.
+What 1.1 changed: the clock tree keeps its double-spacing rule only on the trunks that span 50 um
+or more, which cut the detailed router's CPU to about 45% of 1.0's, and the ECO stage's hold pass runs
+for every endpoint under its own 5 ps margin ([doc/release.rst](doc/release.rst)).
+
+**Release 1.2 is in progress and not signed off.** It adds 1,144 spare cells in 88 clusters for
+metal-only changes, drives each bit of the ID register's version field from a tie cell of its own with
+a spare tie of the other value beside it, and moves the clock tree's far leaf buffers to their
+registers. Its first `make signoff` from a clean clone (run 023,
+[runs/023](runs/023_spares_and_release_build.rst), commit ea732a2) brought the worst clock pin from
+59.5 ps to 44.7 ps at TT, but ended SIGNOFF FAIL: two port registers arrived 62.4 ps after the mean at
+SS (limit 55.6 ps), and the pin placer had moved 62 pins off 1.1's places. The flow now holds 1.1's
+outline and pins and mends late port registers in the ECO stage; no `make signoff` of those commits
+has run yet, and the metal-only change (`make metal-eco`, `make metal-eco-signoff`) has been run only
+up to global route.
 
 The figures below are run 022's, from the layout of release 1.1, unless the row names another run.
 
@@ -88,22 +95,23 @@ setup and hold in both modes at every corner, routing, DRC and LVS, the loop's t
 ratio on the routed layout, the own scripts, the hand-off views with their checks, SIGNOFF PASS,
 release 1.0 (run 021), and release 1.1: one `make signoff` from a clean checkout in 2 h 16 min with
 the detailed router's CPU and time at about 45% of 1.0's, and hold at FF back above the ECO stage's
-5 ps margin (run 022). `signoff/pending` is empty.
+5 ps margin (run 022). For release 1.2: the spare cells and version ties with their own check in CI,
+spare flops on a clock branch of their own and off the scan chains, the design review's ECO-readiness
+findings ER-R1 to ER-R5 in [doc/design_review.rst](doc/design_review.rst), and the clock slew margin
+(44.7 ps at TT in run 023, limit 60 ps). `signoff/pending` is empty.
 
 Open, and listed:
 
-- The detailed route still peaks at 38.7 GB (1.0: 40.9 GB), against the aim of about 30 GB. The
-  router keeps every routed tile of a quarter of the die until that quarter is done, so its memory
-  follows the die's area; thread count and the allocator changed little (run 022).
-- The first routing iteration left 35,878 violations, 7% under 1.0's 38,748, against the aim of
-  about half. The rest of its violations are M2 end-of-line keep-outs and re-checks among the
-  standard cells' pins (run 022).
-- The worst clock pin's slew is 59.5 ps at TT against the 60 ps limit (1.0: 49.6 ps), since the
-  short clock nets lost their double spacing. It passes by 0.5 ps.
-- The ECO stage's routed round was measured in run 022 on 1.1's layout with the hold margin at 10 ps,
-  outside the release build, which left it nothing to do: 143 hold cells routed in 23 min 31 s with
-  no open net, and 35 of the 105,330 other nets' wires changed. Its detailed route still passes over
-  the whole die and peaked at 41.2 GB, against the aim of a few GB. Sign-off of that layout (`signoff run -j 7 --record`, 08:50 to 09:22) ended SIGNOFF PASS, 28 passed, setup +18.5 ps, hold +6.0 ps.
+- Release 1.2 is not signed off (above). What remains: one `make signoff` from a clean checkout of a
+  commit with the held pins and the ECO stage's port register swaps, `signoff run --release` on it, and
+  the metal-only change on its final database with `signoff run signoff/rdu_eco.toml`.
+- The detailed route still peaks at 38.9 GB (run 023; 1.0: 40.9 GB), against the aim of about 30 GB.
+  The router keeps every routed tile of a quarter of the die until that quarter is done, so its memory
+  follows the die's area (run 022).
+- The first routing iteration left 35,756 violations in run 023 (1.1: 35,878, 1.0: 38,748), against
+  the aim of about half (run 022).
+- The ECO stage's routed round, and so any metal-only round, passes over the whole die: run 022's
+  peaked at 41.2 GB and took 23 min 31 s for 143 hold cells. It must run alone on a 48 GB machine.
 - CI took 25 to 28 minutes in its last runs, more than the 20 minutes aimed at.
 
 The channel count was set to 3 from the first synthesis, the value in the accepted range of 3 to 5
