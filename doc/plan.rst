@@ -422,7 +422,7 @@ the synthesis of 628dcc7 gives 102,777 instances with 16,601.5 um2 at the floorp
 that outline and core are fixed in the flow (``DIE_AREA``, ``CORE_AREA``), and every signal pin is placed
 where 1.1's final database has it (``flow/pins.tcl``, written by ``make freeze-pins``), since the level
 above places the block by them. The version ties of 1.2 changed the netlist's area a little, and the
-rule then gave an outline 0.03 um wider, on which the pin placer moved 62 pins (run 023).
+rule then gave an outline 0.03 um wider, on which the pin placer moved 125 pins (run 023).
 
 ECO readiness
 -------------

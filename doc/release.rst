@@ -12,7 +12,7 @@ port budgets and every target are 1.1's; the version field still reads 0x01.
 
 Its first ``make signoff`` from a clean clone (run 023, commit ea732a2, 1 h 57 min) ended SIGNOFF FAIL
 on one item: two port registers of channel 1 arrived 62.4 ps after the mean clock arrival at SS,
-against 55.6 ps. Its pin placer also moved 62 pins off 1.1's places, since the outline then followed
+against 55.6 ps. Its pin placer also moved 125 pins off 1.1's places, since the outline then followed
 a netlist 0.03 um wider. The flow now holds 1.1's outline and pins (commit 90cc48b), and the ECO stage
 brings late port registers inside the limit by threshold swaps on their clock path (commit 80f579a).
 No ``make signoff`` of a commit with both fixes has run yet, so 1.2 is not signed off, and the metal-only

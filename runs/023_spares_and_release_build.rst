@@ -116,8 +116,9 @@ The layout picture of this run, ``runs/run023_routed.png``, draws the spare clus
 Pins and outline
 ----------------
 
-The pin shapes of this run's final database were compared with 1.1's: 62 of the 444 signal pins had
-moved (``clk`` by 2.0 um, the register port's pins by up to 0.1 um). The die followed the netlist by
+The pin shapes of this run's final database were compared with 1.1's: 125 of the 444 signal pins had
+moved (``reg_clk`` by 14.3 um, ``clk`` by 2.0 um, the register port's and the result port's pins by
+0.03 to 0.1 um). The die followed the netlist by
 the starting-utilization rule, and the version ties made it 152.221 um by 211.509 um where 1.1's was
 152.187 um by 211.462 um, so the pin placer's slots shifted. Commit 90cc48b fixes 1.1's outline and
 core in the flow and places every signal pin from ``flow/pins.tcl``, written from 1.1's final database

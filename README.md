@@ -41,7 +41,7 @@ a spare tie of the other value beside it, and moves the clock tree's far leaf bu
 registers. Its first `make signoff` from a clean clone (run 023,
 [runs/023](runs/023_spares_and_release_build.rst), commit ea732a2) brought the worst clock pin from
 59.5 ps to 44.7 ps at TT, but ended SIGNOFF FAIL: two port registers arrived 62.4 ps after the mean at
-SS (limit 55.6 ps), and the pin placer had moved 62 pins off 1.1's places. The flow now holds 1.1's
+SS (limit 55.6 ps), and the pin placer had moved 125 pins off 1.1's places. The flow now holds 1.1's
 outline and pins and mends late port registers in the ECO stage; no `make signoff` of those commits
 has run yet, and the metal-only change (`make metal-eco`, `make metal-eco-signoff`) has been run only
 up to global route.
