@@ -120,11 +120,10 @@ eco: $(STAGE_DIR)/5_4_eco.odb
 # that the round changed into build/eco/round_changes.txt.
 ECO_RUN = $(ORFS) $(LATE_CORNERS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl \
 	ECO_DIR=$(ECO_DIR) ECO_SPEF_DIR=$(ECO_DIR)/extract/parasitics \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-	ECO_PORT_MARGIN=$(ECO_PORT_MARGIN)
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 ECO_CHECK = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_check.tcl ECO_SPEF_DIR=$(ECO_DIR)/extract/parasitics
 
-$(STAGE_DIR)/5_4_eco.odb: $(ECO_START).odb $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/eco_check.tcl $(PROJECT_DIR)/flow/hold.tcl
+$(STAGE_DIR)/5_4_eco.odb: $(ECO_START).odb $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/eco_ports.tcl $(PROJECT_DIR)/flow/eco_check.tcl $(PROJECT_DIR)/flow/hold.tcl
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_DIR)
 	cd $(PROJECT_DIR) && signoff run signoff/rdu.toml --only parasitics -D layout=$(ECO_START) \
@@ -135,9 +134,12 @@ $(STAGE_DIR)/5_4_eco.odb: $(ECO_START).odb $(PROJECT_DIR)/flow/eco.tcl $(PROJECT
 # must be that of ECO_START.
 .PHONY: eco-passes
 eco-passes:
-	rm -f $(STAGE_DIR)/5_4_eco.odb $(STAGE_DIR)/5_4_eco_swaps.odb $(ECO_DIR)/*.txt $(ECO_DIR)/*.def
+	rm -f $(STAGE_DIR)/5_4_eco.odb $(STAGE_DIR)/5_4_eco_ports.odb $(STAGE_DIR)/5_4_eco_swaps.odb $(ECO_DIR)/*.txt $(ECO_DIR)/*.def
+	$(ORFS) CORNERS=slow run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_ports.tcl RUN_LOG_NAME_STEM=5_4_eco_ports \
+		ECO_SPEF_DIR=$(ECO_DIR)/extract/parasitics ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) \
+		ECO_START_ODB=$(ECO_START).odb ECO_RESULT_ODB=$(STAGE_DIR)/5_4_eco_ports.odb
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_swaps ECO_PASS=swaps \
-		ECO_START_ODB=$(ECO_START).odb ECO_RESULT_ODB=$(STAGE_DIR)/5_4_eco_swaps.odb
+		ECO_START_ODB=$(STAGE_DIR)/5_4_eco_ports.odb ECO_RESULT_ODB=$(STAGE_DIR)/5_4_eco_swaps.odb
 	$(ECO_CHECK) CORNERS=fast RUN_LOG_NAME_STEM=5_4_eco_check_fast_swaps ECO_CHECK_MARGIN=$(ECO_HOLD_MARGIN) \
 		ECO_CHECK_ODB=$(STAGE_DIR)/5_4_eco_swaps.odb ECO_CHECK_OUT=$(ECO_DIR)/hold_fast_swaps.txt
 	if grep -qv '^#\|^worst ' $(ECO_DIR)/hold_fast_swaps.txt; then \

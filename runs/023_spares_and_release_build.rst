@@ -107,9 +107,34 @@ builder's delay buffers (``delaybuf_42_clk`` and ``delaybuf_43_clk``). Every oth
 target: setup +9.6 ps at SS, hold +5.1 ps at FF, +10.7 at TT, +19.7 at SS, 53.36 mW, IR drop 1.87%,
 106,972 cells, SLVT 0.63%, and every own script passed.
 
-The ECO stage now brings each port register later than the limit less 5 ps inside it by moving the
-clock cells of its path to the next faster threshold, from the register back towards the root
-(``ECO_PORT_MARGIN``). Those swaps keep every footprint and wire.
+The ECO stage now opens with a pass of its own (``flow/eco_ports.tcl``) that brings each port register
+later than the limit less 5 ps (``ECO_PORT_MARGIN``) inside it, by moving the clock cells of its path
+to the next faster threshold from the register back towards the root. Those swaps keep every footprint
+and wire. The pass reads the slow corner alone with the functional mode file, as sign-off does, and
+takes the arrivals and the mean from sign-off's own SDC helper. A first version inside the swaps pass,
+with both corners loaded and the flow's mode file (``scan_en`` free, so that every scan flop's SE
+counted as a port path), found hundreds of registers late and was stopped after 45 minutes. On this
+run's routed database (``5_3_fillcell``) and sign-off's extraction, the pass found 651 port registers,
+the same two late, and swapped three cells below their clock gate::
+
+    [INFO FLW-0959] clkbuf_1_0__f_gen_channel[1].u_channel/u_sched/_18956_ from BUFx8_ASAP7_75t_L for gen_channel[1].u_channel/u_sched/row_table[0][3]$_DFF_P_, 7.7 ps past the limit.
+    [INFO FLW-0959] clkbuf_0_gen_channel[1].u_channel/u_sched/_18956_ from BUFx8_ASAP7_75t_L for gen_channel[1].u_channel/u_sched/row_table[0][3]$_DFF_P_, 3.8 ps past the limit.
+    [INFO FLW-0959] gen_channel[1].u_channel/u_sched/_35968_ from ICGx1_ASAP7_75t_L for gen_channel[1].u_channel/u_sched/row_table[0][3]$_DFF_P_, -0.6 ps past the limit.
+    [INFO FLW-0957] Port registers: 651 on clk, 2 past the limit less 5 ps, 3 clock cells swapped, latest now -0.6 ps past it.
+
+So the latest port register reads about 50.0 ps after the mean where the limit is 55.6 ps. The rest
+of the ECO stage, the finish stage and sign-off were not run on that result.
+
+Not run or not checked
+----------------------
+
+- No ``make signoff`` of a commit with the held pins and the port register pass, so release 1.2 is
+  not signed off, and ``signoff run --release`` was not run.
+- The metal-only change (``make metal-eco``) ran only up to global route, on a copy of this run's
+  global-route database, where sign-off's equiv, structure, crossings and gatesim passed against the
+  resynthesised copy at version 0x02. Its routed round and its sign-off were not run.
+- The views of this run were built in the same ``make signoff`` and passed their checks (``FLW-0983``),
+  and every own script passed, but this layout is not a release.
 
 The layout picture of this run, ``runs/run023_routed.png``, draws the spare clusters in magenta.
 

@@ -42,8 +42,9 @@ registers. Its first `make signoff` from a clean clone (run 023,
 [runs/023](runs/023_spares_and_release_build.rst), commit ea732a2) brought the worst clock pin from
 59.5 ps to 44.7 ps at TT, but ended SIGNOFF FAIL: two port registers arrived 62.4 ps after the mean at
 SS (limit 55.6 ps), and the pin placer had moved 125 pins off 1.1's places. The flow now holds 1.1's
-outline and pins and mends late port registers in the ECO stage; no `make signoff` of those commits
-has run yet, and the metal-only change (`make metal-eco`, `make metal-eco-signoff`) has been run only
+outline and pins, and the ECO stage opens with a pass (`flow/eco_ports.tcl`) that, on run 023's routed
+database, brought both registers inside the limit with three clock-cell threshold swaps; no `make
+signoff` of those commits has run yet, and the metal-only change (`make metal-eco`, `make metal-eco-signoff`) has been run only
 up to global route.
 
 The figures below are run 022's, from the layout of release 1.1, unless the row names another run.
@@ -134,8 +135,9 @@ for the three proofs in `tests/formal/` (with Yices for `queue_oldest.sby`), and
   signoff's early check on the placed database. A run from a clean clone of commit d3c440e, with an empty HOME, took 25 minutes on 15 cores, and ended with `ci: 5 passed, 0 failed`.
 - `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco` and
   `make final` run the flow stages into `build/flow/`, on 14 threads (`NUM_CORES`, pinned so that a
-  rebuild repeats). `make eco` extracts the routed database with sign-off's own set-up and repairs the
-  last setup, hold and slew misses on it (`flow/eco.tcl`, `runs/014_eco_stage.rst`,
+  rebuild repeats). `make eco` extracts the routed database with sign-off's own set-up, brings port registers
+  inside sign-off's arrival limit (`flow/eco_ports.tcl`) and repairs the last setup, hold and slew
+  misses on it (`flow/eco.tcl`, `runs/014_eco_stage.rst`,
   `runs/017_eco_slew_round.rst`).
 - `make signoff` is the release run: it cleans the flow, rebuilds to GDS with the ECO stage, then runs
   `make signoff-checks`: `signoff run -j 7 --record signoff/rdu.toml`, and beside it a second
@@ -150,6 +152,11 @@ for the three proofs in `tests/formal/` (with Yices for `queue_oldest.sby`), and
   GDS (43 min of it in the detailed route, on 14 threads) and 36 min for `make signoff-checks`,
   2 h 16 min in all; run 021 (release 1.0, on a slower machine) took 6 h 19 min. It needs about
   39 GB of memory in the detailed route, so nothing else large can run beside it on a 48 GB machine.
+- `make metal-eco` builds the rehearsal of a metal-only change on the final database in `build/flow/`
+  (`eco/version_0x02.patch` on a resynthesised copy, `flow/metal_eco.tcl`: version field 0x02 by its
+  ties and a spare hold cell on the worst hold endpoint at FF), and `make metal-eco-signoff` signs it
+  off with `signoff/rdu_eco.toml`. Its routed round passes over the whole die and must run alone.
+  `make freeze-pins` rewrites `flow/pins.tcl` from a final database (`PINS_ODB`).
 - `make views` writes the hand-off views into `build/views/` from the final database and the
   sign-off extraction: GDS, abstract LEF, netlists with and without supplies, SDC for func and shift,
   SPEF and Liberty at SS, TT and FF, each timing view in an OpenROAD session of its own, and a
