@@ -14,7 +14,7 @@ Its first ``make signoff`` from a clean clone (run 023, commit ea732a2, 1 h 57 m
 on one item: two port registers of channel 1 arrived 62.4 ps after the mean clock arrival at SS,
 against 55.6 ps. Its pin placer also moved 125 pins off 1.1's places, since the outline then followed
 a netlist 0.03 um wider. The flow now holds 1.1's outline and pins (commit 90cc48b), and the ECO stage
-brings late port registers inside the limit by threshold swaps on their clock path (commit 80f579a).
+brings late port registers inside the limit by threshold swaps on their clock path, in a pass read at the slow corner alone (``flow/eco_ports.tcl``, commit cc7e260).
 No ``make signoff`` of a commit with both fixes has run yet, so 1.2 is not signed off, and the metal-only
 change (``make metal-eco``) has not run on a 1.2 final database.
 
