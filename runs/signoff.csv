@@ -5,16 +5,16 @@ rdu,bench_idle_end_ns,7264.27
 rdu,bench_idle_start_ns,5597.77
 rdu,bench_sustained_end_ns,4505.66
 rdu,bench_sustained_start_ns,60.55
-rdu,cell_area_um2,15968.2
+rdu,cell_area_um2,16133.4
 rdu,core_area_um2,30674.6
 rdu,die_area_um2,32181.8
 rdu,excepted_endpoints,88
 rdu,exceptions,18
-rdu,hold_slack_ns,0.005102
+rdu,hold_slack_ns,0.005124
 rdu,max_delays_ns,11.111
 rdu,period_ns,1.111
-rdu,power_mw,52.8035
-rdu,setup_slack_ns,0.018512
-rdu,synth_cells,102771
-rdu,timed_endpoints,79108
-rdu,wire_length_um,737446
+rdu,power_mw,53.4582
+rdu,setup_slack_ns,0.011757
+rdu,synth_cells,102831
+rdu,timed_endpoints,79136
+rdu,wire_length_um,739826
