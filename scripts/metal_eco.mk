@@ -90,16 +90,16 @@ $(METAL_ECO_RESULTS)/6_final.gds: $(METAL_ECO_RESULTS)/6_1_fill.odb
 # spare cell check is left out, because the change uses a spare and two
 # version spare ties by design.
 METAL_ECO_OWN_CHECKS ?= scan-flush xcheck idle-ratio physical-report
-# The change is a rehearsal, not a release: its run records nothing, since
-# --record would add its figures (as rdu_eco) to the release's record in
-# runs/signoff.csv.
-METAL_ECO_SIGNOFF_MODE ?=
+# In the project's default mode (--record) the run writes its figures into
+# runs/signoff.csv as rows of rdu_eco, beside the release's rows of rdu, which
+# it leaves alone. A run without --record fails the record check until those
+# rows are committed.
 
 # signoff/rdu_eco.toml and the own scripts on the layout of make metal-eco
 metal-eco-signoff:
 	mkdir -p $(METAL_ECO_DIR)
 	rm -f $(METAL_ECO_DIR)/signoff.status $(METAL_ECO_DIR)/own_checks.failed
-	cd $(PROJECT_DIR) && { signoff run -j $(SIGNOFF_JOBS) $(METAL_ECO_SIGNOFF_MODE) signoff/rdu_eco.toml --out $(METAL_ECO_DIR)/signoff \
+	cd $(PROJECT_DIR) && { signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) signoff/rdu_eco.toml --out $(METAL_ECO_DIR)/signoff \
 		> $(METAL_ECO_DIR)/signoff.log 2>&1; echo $$? > $(METAL_ECO_DIR)/signoff.status; }
 	$(MAKE) --no-print-directory -C $(METAL_ECO_PROJECT) -k -j 4 $(METAL_ECO_OWN_CHECKS) \
 		OWN_DIR=$(METAL_ECO_DIR)/own OWN_RESULTS=$(METAL_ECO_RESULTS) \
