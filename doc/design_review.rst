@@ -156,7 +156,8 @@ missed requirement in a corner case.
      - Spare flops are clocked sinks from their creation, with D, SI and SE tied, and are kept off the
        chains by name in the scan step, the floorplan check and the scan flush.
      - CI flow (``check-floorplan`` prints the spare flops kept off the chains and fails a spare whose
-       D, SI or SE is not on its cluster's tie); the scan flush and the constrained check in run 023.
+       D, SI or SE is not on its cluster's tie); the scan flush and the constrained check in runs 023
+       and 024.
    * - ER-R2
      - The floorplan stage's tie fanout repair runs after the footprint script, gives every tie load a
        tie of its own and deletes the synthesised ties, so the tie of the other value beside a version
@@ -165,7 +166,7 @@ missed requirement in a corner case.
      - The version ties are marked dont_touch in the footprint script, ahead of the repair, and every
        spare tie is created after it, once the taps stand.
      - ``scripts/check_spares.py`` in CI on the placed DEF and among the own checks on the final DEF (a
-       tie of each value within 10 um of every version bit's load); run 023.
+       tie of each value within 10 um of every version bit's load); runs 023 and 024.
    * - ER-R3
      - With the worst clock pin at 59.5 ps against 60 ps, a spare flop hung on a sized leaf by metal
        (one more sink and 15 um of wire) can fail the clocks check, and most leaves in a channel come
@@ -174,8 +175,8 @@ missed requirement in a corner case.
      - Spare flops are sinks of the tree from its build, on a free-running branch of ``clk``
        (``reg_clk`` beside the register port), and the clock slew margin is restored in the same
        release.
-     - Run 023 (clock slew in the physical report and the clocks check; the spare branch in the tree
-       log).
+     - Runs 023 and 024 (clock slew in the physical report and the clocks check, 46.0 ps at TT in
+       run 024; the spare branch in the tree log).
    * - ER-R4
      - The timing ECO stage swaps thresholds, inserts new cells, removes and replaces the fill, and
        destroys wires only on nets of new or resized cells. A rewired version bit keeps its old wire on
@@ -184,7 +185,8 @@ missed requirement in a corner case.
      - The metal-only change is a script of its own that adds, swaps and moves no cell, keeps the
        fill, and destroys the wires of every net whose connections change, found by comparing
        connections.
-     - Run 024 (frozen base layers, routing and lvs on the changed layout).
+     - Run 025 (``runs/025_metal_only_change.rst``: frozen base layers, routing and lvs on the changed
+       layout, and the nets whose connections changed, found by ``flow/metal_eco.tcl``).
    * - ER-R5
      - At version 0x02 the ID word is 0x52440203, so ``reg_rdata[8]`` reads 0 at every address and
        ``reg_rdata[9]`` no longer does, and the structure check fails on an unlisted constant output.
@@ -192,7 +194,7 @@ missed requirement in a corner case.
      - The change's configuration derives its allow list again for the new ID word. Once the version
        field comes from tie cells of its own, the structure check reads none of its bits as a constant,
        so the list derived for 0x52440203 equals release 1.2's and names no version bit.
-     - Structure check of run 024 (``signoff/rdu_eco.toml``) and of run 023.
+     - Structure check of run 025 (``signoff/rdu_eco.toml``) and of runs 023 and 024.
 
 Planted faults
 --------------

@@ -448,7 +448,9 @@ The block is placed 32 times on the chip, so a late fix must be possible in the 
   with its RTL and bench change as a patch in ``eco/`` applied to a copy, and its own sign-off
   configuration ``signoff/rdu_eco.toml`` that keeps the base layers, pins and outline frozen. It adds,
   swaps and moves no cell, leaves the fill in place, and destroys and reroutes the wires of every net
-  whose connections change.
+  whose connections change. Run 025 signed off one such change on release 1.2 (version 0x02 and a
+  spare hold cell). Its routed round still passes over the whole die: it changed the wires of 99 other
+  nets and peaked at 42.6 GiB, so a round must run alone on a 48 GB machine.
 
 Size
 ----

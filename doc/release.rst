@@ -1,52 +1,115 @@
 Moorhen-RDU releases
 ====================
 
-Release 1.2 (not yet released)
-------------------------------
+Release 1.2
+-----------
 
-Release 1.2 makes a late fix possible in the metal layers alone. It adds 1,144 spare cells in 88
-clusters, drives each bit of the ID register's version field from a tie cell of its own with a spare
-tie of the other value beside it, and moves the clock tree's far leaf buffers to their registers,
-which restores the clock slew margin (plan, ECO readiness and Clock tree). Function, constraints,
-port budgets and every target are 1.1's; the version field still reads 0x01.
+Release 1.2 is commit 4b85096. Its layout was built by one ``make signoff`` on a clean clone of commit
+a19c40d with an empty build folder (run 024, ``runs/024_release_1_2.rst``). Every item of that run's
+sign-off was within its limit, and it ended SIGNOFF FAIL only because ``signoff/pending`` still held
+the row of run 023's port register miss, which nothing then failed under. With the row removed
+(commit fd5de19), ``make signoff-checks`` on the same layout ended **SIGNOFF PASS** (28 checks passed;
+lock, frozen, antenna, rebuilt, levels and record not applicable) with the own scripts and the views'
+checks passing in the same target, and its figures are the committed record in ``runs/signoff.csv``.
+``signoff run --release`` then passed on that layout at commit 4b85096. Commits fd5de19 and 4b85096
+change only ``signoff/pending`` and the record, none of them an input of the flow.
 
-Its first ``make signoff`` from a clean clone (run 023, commit ea732a2, 1 h 57 min) ended SIGNOFF FAIL
-on one item: two port registers of channel 1 arrived 62.4 ps after the mean clock arrival at SS,
-against 55.6 ps. Its pin placer also moved 125 pins off 1.1's places, since the outline then followed
-a netlist 0.03 um wider. The flow now holds 1.1's outline and pins (commit 90cc48b), and the ECO stage
-brings late port registers inside the limit by threshold swaps on their clock path, in a pass read at the slow corner alone (``flow/eco_ports.tcl``, commit cc7e260).
-No ``make signoff`` of a commit with both fixes has run yet, so 1.2 is not signed off, and the metal-only
-change (``make metal-eco``) has not run on a 1.2 final database.
+What changed from 1.1:
+
+- Spare cells: 88 clusters on a grid of 18.5 um by 18.8 um, each with two inverters, a buffer, NAND2,
+  NOR2, AO21, OA21, XOR2, the hold cells HB4 and HB1, an SDFH scan flop and a tie of each value, inputs
+  on the cluster's tie low and outputs open, placed and fixed before global placement
+  (``flow/spares.tcl``). The spare flops hang from a free-running branch of ``clk`` of their own
+  (``clkbuf_spare``) and are on no scan chain.
+- Version field: each bit of the ID register's bits 15:8 comes from a kept tie cell of its own
+  (``rtl/rdu_tie.sv``, parameter ``VERSION``, 0x01), with a spare tie of the other value beside it.
+  This is the release's one RTL change (commit 7fdc822, reason in ``runs/023``).
+- Clock tree: leaf buffers that drive only registers spanning under 50 um and stand more than 10 um
+  outside their box move to their registers' centre before legalization, which brought the worst
+  clock pin from 59.5 ps to 46.0 ps at TT.
+- Outline and pins are held at 1.1's (``flow/pins.tcl``, ``make freeze-pins``); the 458 pin shapes of
+  the final database equal 1.1's.
+- The ECO stage opens with a port register pass (``flow/eco_ports.tcl``) at the slow corner alone,
+  which moved three clock cells of one late port register to a faster threshold in run 024. The stage's
+  one-corner reading fix (commit 2ac5bc7) is in the build.
+- Own check ``scripts/check_spares.py``, in CI on the placed DEF and among the own checks on the final
+  DEF; the layout picture draws the spares in magenta.
 
 ============================================ ====================== ======================
-Figure                                       1.2 build (run 023)    1.1 (run 022)
+Figure                                       1.2 (run 024)          1.1 (run 022)
 ============================================ ====================== ======================
-sign-off verdict                             FAIL (clocks: port     PASS
-                                             registers' arrival)
-spare cells, clusters                        1,152 with 8 version   none
-                                             spare ties, 88
-largest distance to a spare cluster          13.95 um               n/a
-whole ``make signoff``                       1 h 57 min             2 h 16 min
-flow to GDS                                  1 h 20 min             1 h 40 min
-detailed route stage                         38 min 9 s             43 min 10 s
-router CPU                                   7 h 10 min             7 h 45 min
-router peak memory (stage)                   38.9 GB                38.7 GB
-route, violations per iteration              35,756, 5,712, 3,939,  35,878, 5,442, 4,263,
-                                             104, 5, 0              187, 0
-setup at SS, func                            +9.6 ps                +18.5 ps
-hold at FF                                   +5.1 ps                +5.1 ps
-clock slew at TT, worst pin                  44.7 ps                59.5 ps
-port registers against the mean, SS          62.4 ps (limit 55.6)   44.5 ps
-power, sign-off's workload at TT             53.36 mW               52.80 mW
+spare cells, clusters                        1,152 (8 of them       none
+                                             version spare ties),
+                                             88
+largest distance to a spare cluster          13.85 um               n/a
+whole ``make signoff``                       2 h 23 min             2 h 16 min
+flow to GDS                                  1 h 47 min             1 h 40 min
+detailed route stage                         51 min 9 s             43 min 10 s
+router CPU                                   9 h 46 min             7 h 45 min
+router peak memory (stage)                   39.9 GB                38.7 GB
+route, violations per iteration              35,179, 5,725, 4,631,  35,878, 5,442, 4,263,
+                                             171, 5, 0              187, 0
+sign-off part (``make signoff-checks``)      35 min 30 s            36 min 29 s
+setup at SS, func                            +11.8 ps               +18.5 ps
+hold at FF, TT, SS                           +5.1, +12.8, +11.0 ps  +5.1, +12.6, +16.8 ps
+clock slew at TT, worst pin                  46.0 ps                59.5 ps
+port registers against the mean, SS          48.9 ps (limit 55.6)   44.5 ps
+power, sign-off's workload at TT             53.46 mW               52.80 mW
 static IR drop, worse rail                   1.87%                  1.86%
-idle power ratio                             2.84%                  1.36%
-placed cells                                 106,972                106,220
-SLVT share                                   0.63%                  0.53%
-utilization after routing                    57.27%                 57.01%
+idle power ratio                             2.85%                  1.36%
+placed cells                                 107,666                106,220
+SLVT share                                   0.52%                  0.53%
+utilization after routing                    57.55%                 57.01%
+adder loop setup at SS, worst channel        +237.0 ps              +260.2 ps
 ============================================ ====================== ======================
 
-Both runs ran on this machine. Run 022's detailed-route stage time includes its antenna check. The
-idle ratio rose because the spare flops' clock branch runs in idle too.
+Both runs ran on this machine. In run 024 every stage took 15 to 45% longer than in run 023 of the
+day before, the single-threaded synthesis too, with equal iteration counts: the machine was slower,
+so the stage times of 1.2 and 1.1 compare only in part. The router's CPU rose with its time; its
+curve and peak are close to 1.1's. The idle ratio rose because the spare flops' clock branch runs in
+idle too. Run 022's detailed-route stage time includes its antenna check.
+
+The first build of 1.2 (run 023, commit ea732a2) ended SIGNOFF FAIL on two port registers of channel 1
+62.4 ps after the mean at SS, and its pin placer had moved 125 pins, since the outline then followed a
+netlist 0.03 um wider. Commits 90cc48b (held outline and pins) and 80f579a/cc7e260 (port register
+pass) answer both, and run 024 shows them.
+
+Metal-only change on 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A rehearsal on 1.2's final database, not a release (run 025, ``runs/025_metal_only_change.rst``). How
+to run it, after ``make signoff`` has built 1.2 in ``build/flow/``::
+
+    make metal-eco           # patched copy, its synthesis, flow/metal_eco.tcl, routed round, GDS
+    make metal-eco-signoff   # signoff run --record signoff/rdu_eco.toml, and the copy's own scripts
+
+``eco/version_0x02.patch`` sets ``VERSION`` to 0x02 in the RTL and the ID word 0x52440203 in the bench,
+on a copy that make resynthesises; 1.2's own RTL and scripts stay as they are. ``flow/metal_eco.tcl``
+moves the loads of version bits 0 and 1 to their spare ties, puts the nearest spare hold cell that
+gains 5 ps of hold and keeps 20 ps of estimated setup before the worst hold endpoint at FF, destroys
+the wires of every net whose connections changed (found by comparing every net's pins before and
+after) and reroutes them. It adds, swaps, moves and resizes no cell and keeps the fill.
+
+What run 025 showed: 7 nets edited, 99 other nets' wires changed (48 clock nets and 51 signal nets),
+the router's violations 101, 96, 96, 3, 2, 2, 0, a round of 29 min 3 s at a 42.6 GiB peak (44.7 x 10^9
+bytes for the whole ``make metal-eco``, 41 min 48 s), frozen base layers, pins and outline with 0
+changes, and **SIGNOFF PASS rdu_eco** (29 passed), with the patched copy's own scripts passing. The
+hold endpoint ``u_merge/res_value[49]`` went from +5.1 ps to above +12.0 ps at FF (the script read
++46.4 ps), and the worst hold at FF is now +5.4 ps. The spare made that endpoint the worst setup path,
++3.8 ps at SS, where the script had estimated +31.0 ps: its estimate has no wires for the spare's new
+nets, and a faster spare (HB1) was not tried first.
+
+Listed misses of 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+None in ``signoff/pending``. Listed weaknesses and aims not met:
+
+- The detailed route peaks at 39.9 GB against the aim of about 30 GB, and its first iteration left
+  35,179 violations against the aim of about half of 1.0's.
+- Hold at FF is +5.1 ps, at the ECO stage's own 5 ps margin; the channel registers' skew at SS
+  reached 96.0 ps in channel 1 (1.1: 88.4 ps).
+- Any routed round, of the ECO stage or of a metal-only change, passes over the whole die and must run
+  alone on a 48 GB machine.
 
 Release 1.1
 -----------

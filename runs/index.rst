@@ -33,6 +33,10 @@ Run Purpose                  Stage        WNS ps   TNS ns    Hold ps  Overflow  
 023 spares on clk_regs       global route -25.8*    -0.054    +7.7*    0         n/a   n/a       92aa934
 023 spares' own branch       global route +20.0*    0.000     +8.4*    0         n/a   n/a       550e8bc
 023 release 1.2 build, FAIL  sign-off     +9.6      0.000     +5.1     0         0     16,046    ea732a2
+024 1.2 build, stale row     sign-off     +11.8    0.000     +5.1     0         0     16,133    a19c40d
+024 1.2 sign-off, PASS       sign-off     +11.8    0.000     +5.1     0         0     16,133    fd5de19
+024 release 1.2, PASS        sign-off     +11.8    0.000     +5.1     0         0     16,133    4b85096
+025 metal-only change, PASS  sign-off     +3.8     0.000     +5.4     n/a       0     16,133    4b85096
 === ======================== ============ ======== ========= ======== ========= ===== ========= =======
 
 Records: ``001_channel_count.rst``, ``002_mutants.rst`` (bench only), ``003_place_four_channels.rst``,
@@ -47,6 +51,9 @@ run: one ``make signoff SIGNOFF_MODE=--release`` from a clean clone), ``022_rout
 (windows of 1.0's databases routed alone, release 1.1's ``make signoff`` from a clean clone, and the ECO
 stage's routed round on its layout), ``023_spares_and_release_build.rst`` (spare cells, version ties,
 leaf buffers moved; the first ``make signoff`` of release 1.2 from a clean clone failed the port
-registers' arrival).
+registers' arrival), ``024_release_1_2.rst`` (release 1.2: ``make signoff`` from a clean clone of
+a19c40d, which failed only on a stale pending row, then ``make signoff-checks`` and ``signoff run
+--release`` on the same layout), ``025_metal_only_change.rst`` (the metal-only change on
+release 1.2's final database, signed off with ``signoff/rdu_eco.toml``; its round has no global-route overflow figure).
 (*) Hold with both corners loaded in the flow's session, not at FF alone; for 013 and 014, the ECO
 script's reading of sign-off's extraction, worst of SS and FF.
