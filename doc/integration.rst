@@ -92,9 +92,8 @@ The block has 17 scan chains, 16 on ``clk`` (``scan_in[15:0]`` to ``scan_out[15:
 ``reg_clk`` (``scan_in[16]`` to ``scan_out[16]``). In run 024 the ``clk`` chains hold 1,200 flops each
 but one of 1,199, and the ``reg_clk`` chain 33: 19,232 flops, and 42,240 bits shifted through without
 an error in the flush simulation of the final netlist (``scripts/scan_flush.py``). The 88 spare flops
-are on no chain. Each chain's flops share one clock gate group, so
-a chain never crosses between a gated and a free-running clock. Every scan port has a buffer of its
-own at the pin.
+are on no chain. A chain passes through several clock-gate groups, gated and free-running, and shift
+hold is timed across those boundaries. Every scan port has a buffer of its own at the pin.
 
 ============ ============= ============ ==================================================
 Mode         ``scan_mode`` ``scan_en``  Resets

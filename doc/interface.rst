@@ -36,7 +36,7 @@ reg_ack        out   1        reg_clk   request done, high for one cycle
 reg_write      in    1        reg_clk   1 for a write, 0 for a read
 reg_addr       in    4        reg_clk   word address
 reg_wdata      in    32       reg_clk   write data
-reg_rdata      out   32       reg_clk   read data, valid while reg_ack is high
+reg_rdata      out   32       reg_clk   read data
 scan_en        in    1                  scan shift enable; 0 in functional operation
 scan_mode      in    1                  test mode, bypasses the reset synchronizers; 0 in operation
 scan_in        in    17                 scan chain inputs (16 on clk, 1 on reg_clk)
@@ -57,6 +57,7 @@ allowed anywhere, also inside a row.
 ``prod_ready`` comes from a register. It is high when the channel is enabled, out of reset and has a free
 ingress entry. A product offered while ``prod_ready`` is high is taken at that edge. ``prod_value``,
 ``prod_row`` and ``prod_last`` must hold while ``prod_valid`` is high and ``prod_ready`` is low.
+``prod_valid`` may fall again before the product is taken, and nothing is then taken.
 
 No-stall condition
 ~~~~~~~~~~~~~~~~~~
@@ -72,7 +73,8 @@ drains that channel slower than it emits.
   of 12 entries equals the credit round trip, so a drain can emit one sum every cycle.
 - Several channels, ``res_ready`` high: a channel stalls only while all channels together emit more than
   one sum per cycle, which the single result port cannot carry. With every channel offered a product
-  every cycle and rows of equal length L, no channel stalls for L >= N.
+  every cycle and rows of equal length L, no channel stalls for L >= N, whatever the channels' relative
+  start. With rows of at least 8 products on every channel, of any mix of lengths, no channel stalls.
 - ``res_ready`` low holds the skids, and the channels stall once their drains wait for credits.
 
 These statements are checked by the reference model's search (``model/``) and by the testbench's
@@ -91,7 +93,8 @@ that a NaN product returns the canonical NaN. An exact zero sum is +0, unless ev
 
 Sums of one channel leave in the order in which its buffers are drained, not in row order. The merge
 serves the channels round robin: when several skids hold sums, the channel after the one served last
-goes first. Every sum carries its own row index and channel number.
+goes first. After a core reset, channel 0 goes first. Every sum carries its own row index and channel
+number.
 
 The last sum of a burst leaves within 133 cycles of the burst's last product, counted from the edge that
 takes the last product to the edge that takes the last sum, with ``res_ready`` high and the other
@@ -102,8 +105,8 @@ Register port
 
 A request holds ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` until ``reg_ack`` is seen
 high. The port serves a request on the first edge at which it sees ``reg_req`` high with ``reg_ack``
-low, and raises ``reg_ack`` for exactly the next cycle. For a read, ``reg_rdata`` is valid in that cycle
-and 0 otherwise. A request still high while ``reg_ack`` is high is not served again, so a master that
+low, and raises ``reg_ack`` for exactly the next cycle. ``reg_rdata`` holds the word read in a read's
+acknowledge cycle and is 0 in every other cycle. A request still high while ``reg_ack`` is high is not served again, so a master that
 keeps ``reg_req`` high gets one access every second cycle.
 
 ======= ========== ======== ============= ==========================================================
@@ -122,19 +125,23 @@ Address Name       Access   Reset         Bits
 others  reserved   read     0             reads 0, writes are ignored and acknowledged
 ======= ========== ======== ============= ==========================================================
 
-Bits above N-1 read 0. The version field is 0x01 in this release. It is set by the ``VERSION``
-parameter and driven by one tie cell a bit, so a later metal-only change can set it to any value.
-ENABLE, BUSY and the flags cross between ``clk`` and ``reg_clk`` through
-two-flop synchronizers, so a change takes two to three cycles of the receiving clock to be seen.
+Bits above N-1 read 0. A write to ID or BUSY is acknowledged and ignored. A channel holds work while it
+has an open row, or products, additions or sums anywhere from its ingress up to and including its skid.
+A sum waiting in the output register is not counted.
+
+The version field is 0x01 in this release. It is set by the ``VERSION`` parameter and driven by one tie
+cell a bit, so a later metal-only change can set it to any value. ENABLE, BUSY and the flags cross
+between ``clk`` and ``reg_clk`` through two-flop synchronizers, so a change takes two to three cycles of
+the receiving clock to be seen.
 
 Enables
 ~~~~~~~
 
-Clearing a channel's enable lowers its ``prod_ready`` within a few ``clk`` cycles of the write's
-acknowledge (the synchronizer and the ready register). Products already taken are summed, an open row
-stays open, and the drain of the other buffer goes on, so the sums of the rows in that buffer keep
-leaving. Rows in the fill buffer leave after the open row has ended, since the fill buffer is only
-flushed with no row open. The row resumes when the enable is set again.
+``prod_ready`` follows an ENABLE write at the third or fourth ``clk`` edge after the ``reg_clk`` edge that
+raises ``reg_ack``, for a set as well as a clear. Once a channel's enable is cleared, products already
+taken are summed, an open row stays open, and the drain of the other buffer goes on, so the sums of the
+rows in that buffer keep leaving. Rows in the fill buffer leave after the open row has ended, since the
+fill buffer is only flushed with no row open. The row resumes when the enable is set again.
 
 Flags
 ~~~~~
@@ -142,8 +149,9 @@ Flags
 A flag is set by any addition of its channel, including the passes that return one-product rows. The
 flags run on the free-running clock, so a clear reaches a quiet channel whose clock is gated. A write of
 one to a flag bit is acknowledged at once and the clear reaches the core through a level request and
-acknowledge. A read just after the clear may still show the flag for a few ``reg_clk`` cycles. A clear
-written while an earlier clear is in flight is applied after it.
+acknowledge. A read served five or more ``reg_clk`` cycles after the clear's write is served shows the
+flag cleared, unless an addition has set it again. A clear written while an earlier clear is in flight
+is applied after it.
 
 Where requests meet
 -------------------
@@ -172,8 +180,9 @@ the domain's clock.
   dropped) and holds ``reg_ack`` low. Traffic on the product and result ports goes on undisturbed.
   The sticky flags are held in the core, so INVALID and OVERFLOW read the same flags after the reset,
   and the first clear written after it acts on its own bits only.
-- ``prod_ready`` rises at the second ``clk`` edge after the synchronized core reset falls, and a product
-  can be taken in the first cycle that it is high. A register request made in the first ``reg_clk``
+- ``prod_ready`` rises at the first ``clk`` edge after the one at which the synchronized core reset
+  falls, which is the third edge after ``rst_n`` rises (one later if the synchronizer resolves late). A
+  product can be taken in the first cycle that it is high. A register request made in the first ``reg_clk``
   cycle after the synchronized register reset falls is served.
 
 In ``scan_mode`` the reset synchronizers are bypassed, so the reset pins act directly. While the

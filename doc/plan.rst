@@ -27,7 +27,7 @@ Terms
 - k is a product's position in its row, counted from the row's first product in the current F.
   A product is leading when k < 8, and non-leading otherwise.
 - A fragment is the part of one row that lies in one line of one buffer. The fragment that begins a line
-  with a product that is not its row's first (in this buffer) is that line's head fragment.
+  with a product that is not its row's first is that line's head fragment.
 - A row whose leading products cross a line boundary is line split. A row whose leading products fill
   the last entries of F and go on into the other buffer is pair split.
 
@@ -89,8 +89,9 @@ Fill
 When the head product is the first of a row, its row index is kept and k = 0.
 
 - A leading product is stored in F at the fill pointer, which then advances. In column 0 it goes to the
-  line register of that line, in columns 1 to 7 to the SRAM. The entry's row-start flag is set when
-  k = 0, and the row index is written to the entry's table slot. A leading product uses no adder slot.
+  line register of that line, in columns 1 to 7 to the SRAM. The entry's row-start flag is set for a
+  row's first product only, and entry 0 of a continued buffer continues its row although k restarts
+  there. The row index is written to the entry's table slot. A leading product uses no adder slot.
 - A non-leading product is added to slot k%8 of its row, the entry base+k%8, where base is the row's
   first entry in F. The partner is read from that entry (line register for column 0, else the SRAM
   with forwarding, below) and the sum goes back to the same place.
