@@ -43,8 +43,10 @@ Clocks
 - ``clk`` is the core clock, 900 MHz (1.111 ns) in functional mode and 100 MHz in scan shift. It must
   enter at the middle of the south edge, where the block's tree starts.
 - ``reg_clk`` is the register port's clock, 100 MHz, asynchronous to ``clk``. Every crossing between the
-  two goes through a two-flop synchronizer with a bound of one ``clk`` period, so the level above
-  needs no relation between them.
+  two starts at a register and is bounded to one ``clk`` period, so the level above needs no relation
+  between the clocks. The enables, the clear request, busy, the sticky flags and the clear acknowledge
+  each drive a two-flop synchronizer directly, and the clear masks are held while the synchronized
+  clear request is high.
 - The block's own insertion delay from the pin to its registers is part of its port budgets. The chip
   tree must deliver the pin edge of every slice at the same time within the chip's own skew budget.
   In run 024 the mean arrival at the port registers of ``clk`` is 432.1 ps at SS, 319.1 ps at TT and

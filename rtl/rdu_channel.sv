@@ -84,17 +84,19 @@ module rdu_channel (
 
   // CHANNEL CLOCK GATE
   // The enable is set by the port transfer that loads the ingress, so the
-  // gate passes the next edge, and it is held open while the core is in reset.
+  // gate passes the next edge. The gate is held open while the core is in
+  // reset by the reset term of its enable, not by this register.
   always_ff @(posedge clk) begin
     if (rst) begin
-      gate_enable <= 1'b1;
+      gate_enable <= 1'b0;
     end else begin
       gate_enable <= transfer | (gate_enable & ~(ingress_drained & sched_idle & skid_empty));
     end
   end
 
-  // BUSY reads 0 in reset, although the gate is held open then.
-  assign busy = gate_enable & ~rst;
+  // BUSY is this register alone, so its synchronizer on reg_clk is driven
+  // straight from a clk register: 0 in reset and at its release.
+  assign busy = gate_enable;
 
   rdu_clock_gate u_gate (
     .clk         (clk),

@@ -16,10 +16,10 @@ What it found, and what was changed:
   every address or are never written. They are listed under ``[[allow]]`` with that reason.
 - ``crossings`` found 25 unlisted crossings. They are listed as synchronizers (enables, clear request,
   busy, flags, clear acknowledge), qualified data (the clear masks) and resets. Run alone with these
-  entries, the check passed (8 of 8 items). Busy is the AND of the channel's gate enable and its
-  synchronized reset ahead of its synchronizer, which signoff accepts under the reset entry. Both
-  inputs are registers on ``clk``, so the level can only glitch when both change in one cycle, and a
-  glitch can show as a one-cycle busy read.
+  entries, the check passed (8 of 8 items). Busy was then the AND of the channel's gate enable and its
+  synchronized reset ahead of its synchronizer, accepted under a reset entry for the synchronized
+  reset. That logic put a one-cycle pulse on busy at every core reset release, and it was replaced by
+  a register in run 026, which also removed the entry.
 - ``equiv`` and ``rtl`` failed on every scan flop and the scan outputs, because the flow joins SE to
   ``scan_en`` after synthesis. The scan insertion is declared under ``[[inserted]]`` with ``scan_en``
   held at 0.

@@ -41,11 +41,6 @@ reason = "clear masks, held while the clear request is high, applied by the core
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.second_stage"]
-reason = "the synchronized core reset clears busy ahead of its synchronizer on reg_clk"
-
-[[crossing]]
-scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.first_stage"]
 modes = ["func"]
