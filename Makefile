@@ -233,4 +233,6 @@ include $(PROJECT_DIR)/scripts/own_checks.mk
 include $(PROJECT_DIR)/scripts/views.mk
 
 # METAL-ONLY CHANGE
-include $(PROJECT_DIR)/scripts/metal_eco.mk
+# The metal-only change on release 1.2's final database (scripts/metal_eco.mk)
+# runs at commit 2a1af6e, whose RTL and layout it was made for. It is not part
+# of this build.

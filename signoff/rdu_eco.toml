@@ -3,7 +3,8 @@ design = "build/metal_eco/design.json"
 
 # The design and bench are the patched copy of make metal-eco (version 0x02,
 # ID word 0x52440203). The layout is release 1.2's final database after
-# flow/metal_eco.tcl and the finish stage.
+# flow/metal_eco.tcl and the finish stage. This configuration runs at commit
+# 2a1af6e, on release 1.2's RTL and layout.
 [vars]
 base = "build/flow/results/asap7/rdu_top/base/6_final"
 layout = "build/metal_eco/flow/results/asap7/rdu_top/metal_eco/6_final"
