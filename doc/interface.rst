@@ -223,6 +223,16 @@ Reset         Case                             Run                       Check
               it ends                                                    the first cycle after the register
                                                                          reset was not served", "ID reads
                                                                          ... after the register reset"
+``rst_n``     released at 200 phases, 0.1 ns   ``reg_reset``             "BUSY read ... at release phase ...
+              apart over two ``reg_clk``                                 reads ..., expected 0"
+              periods with no work, BUSY read
+              at every second ``reg_clk`` edge
+              across the release
+both          ``reg_rst_n`` released           ``reg_reset``             "BUSY read ... with rst_n released
+              mid-cycle, ``rst_n`` 1.2 to 3.0                            ... after reg_rst_n reads ...",
+              ns later (19 offsets), a BUSY                              "BUSY request held through the
+              read held through the register                             register reset not served in the
+              reset                                                      first cycle after it"
 ``reg_rst_n`` ENABLE and flag clears after the ``reg_reset``             "ENABLE after the register reset",
               reset, with one clear done                                 "INVALID after the register reset",
               before it                                                  "INVALID after the first clear that

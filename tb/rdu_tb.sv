@@ -10,6 +10,9 @@ module rdu_tb;
   localparam int PROGRESS_LIMIT = 3000;          // cycles without a transfer while work waits
   localparam int CYCLE_LIMIT    = 40000;
   localparam int REG_ACK_LIMIT  = 20;            // reg_clk cycles
+  localparam int RELEASE_PHASES = 200;           // core reset releases, 0.1 ns apart
+  localparam int RELEASE_READS  = 7;             // BUSY reads around each release
+  localparam int RESET_OFFSETS  = 19;            // rst_n releases, 1.2 to 3.0 ns after reg_rst_n
   localparam int NEVER          = 1 << 30;
   localparam int POOL           = 1 << 16;       // random words drawn at time 0
 
@@ -1057,6 +1060,159 @@ module rdu_tb;
     check_flags('0, '0);
   endtask
 
+  // BUSY ACROSS THE CORE RESET RELEASE
+  // A change of rst_n within 10 ps of a rising clk edge is moved 20 ps later, so that it never shares a
+  // time step with the edge in a simulation without delays.
+  function automatic int clear_of_clk(input int delay_ps);
+    longint change_ps;
+    int     phase_ps;
+    change_ps = longint'($realtime * 1000.0) + longint'(delay_ps);
+    phase_ps = int'((change_ps - longint'(low_ps)) % longint'(period_ps));
+    if (phase_ps < 10 || phase_ps > period_ps - 10)
+      return delay_ps + 20;
+    return delay_ps;
+  endfunction
+
+  // BUSY is read with reg_req held, one read served at every second reg_clk edge. The release of rst_n
+  // moves in 0.1 ns steps over two reg_clk periods, which places it ahead of serving edges of both
+  // parities.
+  task automatic busy_release_run();
+    int assert_edge;
+    int release_edge;
+    int served;
+    int waited;
+    int reads;
+
+    reg_expect(ADDR_BUSY, 32'h0, "BUSY before the first core reset");
+    reads = 0;
+    for (int phase = 0; phase < RELEASE_PHASES + runtime_zero; phase++) begin
+
+      // request held from the edge before the first read
+      @(negedge reg_clk);
+      reg_req = 1'b1;
+      reg_write = 1'b0;
+      reg_addr = ADDR_BUSY;
+      @(posedge reg_clk);
+
+      fork
+        // assert between clk edges
+        begin
+          @(posedge clk);
+          assert_edge = cycle;
+          #(high_ps * 0.6ps);
+          rst_n = 1'b0;
+          reset_window = 1'b1;
+          quiet_from = assert_edge + 5;
+          quiet_until = NEVER;
+        end
+
+        // release 8.0 to 27.9 ns after the first serving edge
+        begin
+          #(clear_of_clk(8000 + 100 * phase) * 1ps);
+          ready_seen = '0;
+          rst_n = 1'b1;
+          release_edge = clk ? cycle : cycle - 1;   // last rising edge
+          quiet_until = release_edge + 3;
+        end
+
+        // reads at every second reg_clk edge
+        begin
+          served = 0;
+          waited = 0;
+          while (served < RELEASE_READS) begin
+            @(negedge reg_clk);
+            waited++;
+            if (reg_ack) begin
+              if (reg_rdata !== '0)
+                fail($sformatf("BUSY read %0d at release phase %0d (%0.1f ns) reads %08x, expected 0",
+                               served, phase, 8.0 + 0.1 * phase, reg_rdata));
+              if (waited != (served == 0 ? 1 : 2))
+                fail($sformatf("BUSY read %0d at release phase %0d served after %0d cycles", served,
+                               phase, waited));
+              served++;
+              waited = 0;
+            end else if (waited > 2) begin
+              fail($sformatf("BUSY read %0d at release phase %0d not served", served, phase));
+            end
+          end
+          reg_req = 1'b0;
+        end
+      join
+      reads = reads + served;
+
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (!ready_seen[channel] || first_ready_cycle[channel] > release_edge + 8)
+          fail($sformatf("prod_ready %0d did not rise after the core reset at release phase %0d", channel,
+                         phase));
+      reset_window = 1'b0;
+    end
+
+    // core released just after the register port
+    // The request is raised while reg_rst_n is low, so that its first read is served in the first cycle
+    // after the register reset ends, while the core release is still crossing.
+    for (int offset = 0; offset < RESET_OFFSETS + runtime_zero; offset++) begin
+      @(posedge reg_clk);
+      #(clear_of_clk(3000) * 1ps);
+      rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+      reset_window = 1'b1;
+      quiet_from = cycle + 5;
+      quiet_until = NEVER;
+      repeat (3) @(negedge reg_clk);
+      reg_req = 1'b1;
+      reg_write = 1'b0;
+      reg_addr = ADDR_BUSY;
+      @(negedge reg_clk);
+      if (reg_ack)
+        fail("reg_ack during the register reset");
+      @(posedge reg_clk);
+
+      fork
+        // reg_rst_n mid-cycle, rst_n 1.2 to 3.0 ns later
+        begin
+          #5ns;
+          reg_rst_n = 1'b1;
+          #(clear_of_clk(1200 + 100 * offset) * 1ps);
+          ready_seen = '0;
+          rst_n = 1'b1;
+          release_edge = clk ? cycle : cycle - 1;   // last rising edge
+          quiet_until = release_edge + 3;
+        end
+
+        // first read at the third edge after reg_rst_n rises
+        begin
+          served = 0;
+          waited = 0;
+          while (served < 4) begin
+            @(negedge reg_clk);
+            waited++;
+            if (reg_ack) begin
+              if (reg_rdata !== '0)
+                fail($sformatf("BUSY read %0d with rst_n released %0.1f ns after reg_rst_n reads %08x, %s",
+                               served, 1.2 + 0.1 * offset, reg_rdata, "expected 0"));
+              if (waited != (served == 0 ? 4 : 2))
+                fail($sformatf("BUSY read %0d after the register reset served after %0d cycles", served,
+                               waited));
+              served++;
+              waited = 0;
+            end else if (waited > 4) begin
+              fail("BUSY request held through the register reset not served in the first cycle after it");
+            end
+          end
+          reg_req = 1'b0;
+        end
+      join
+      reads = reads + served;
+
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (!ready_seen[channel] || first_ready_cycle[channel] > release_edge + 8)
+          fail($sformatf("prod_ready %0d did not rise after both resets", channel));
+      reset_window = 1'b0;
+    end
+    $display("core reset releases at %0d phases and %0d offsets after reg_rst_n: %0d BUSY reads of 0",
+             RELEASE_PHASES, RESET_OFFSETS, reads);
+  endtask
+
   // REGISTERS
   task automatic registers_run();
     int          open_key;
@@ -1374,7 +1530,10 @@ module rdu_tb;
       "review":       burst_channel = 2;
       "worst_drain":  ;
       "core_reset":   core_reset_run();
-      "reg_reset":    reg_reset_run();
+      "reg_reset":    begin
+                        reg_reset_run();
+                        busy_release_run();
+                      end
       "registers":    registers_run();
       "gate_idle":    gate_idle_run();
       default:        fail({"unknown test ", test});
