@@ -31,7 +31,7 @@ reason = "channel enables and the clear request, levels from the register port i
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["clear_acknowledge", "gen_channel[*].u_channel.gate_enable", "gen_channel[*].u_channel.invalid", "gen_channel[*].u_channel.overflow"]
+from = ["clear_acknowledge", "gen_channel[*].u_channel.busy", "gen_channel[*].u_channel.invalid", "gen_channel[*].u_channel.overflow"]
 reason = "clear acknowledge, busy and the sticky flags, levels from the core into two-flop synchronizers on reg_clk"
 
 [[crossing]]
