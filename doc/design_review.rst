@@ -33,8 +33,8 @@ missed requirement in a corner case.
        register, so the edge that stores product 0 is blocked and the row is summed from two products.
        A flag clear to a quiet channel met a stopped clock.
      - high
-     - The gate enable is set by the port transfer on the edge that loads the ingress, is forced on in
-       reset, and the sticky flags run on the free clock.
+     - The gate enable is set by the port transfer on the edge that loads the ingress, the gate is held
+       open in reset by the reset term of its enable, and the sticky flags run on the free clock.
      - Bench runs ``gate_idle`` (bursts after gaps long enough for every gate to close) and
        ``registers`` (flag clear to a quiet channel); the model asserts that a gated channel holds no
        work.

@@ -230,8 +230,9 @@ The gate enable is a register on the free clock. It is set by a product transfer
 same edge that loads the ingress, so the next edge passes the gate. It is cleared when the channel is
 idle: ingress empty, no row open, F empty, the drain decided, no operation in the adder or decided for
 it, no load pending, the queue and the skid empty, every credit back with none in return, and no carry
-held. The enable is forced on during core reset so that
-the synchronous reset reaches every flop. The SRAM clock pins are taken off the macro tree and hung on
+held. The register resets to 0 and drives the BUSY synchronizer directly. The gate itself is enabled by
+the register or the synchronized core reset, so it stays open through the core reset and the
+synchronous reset reaches every flop below it, whatever the register's value at power-up. The SRAM clock pins are taken off the macro tree and hung on
 the channel's register tree so that the SRAMs and the flops that talk to them share the gate's delay.
 Each SRAM's two clock pins get a buffer of their own beside the SRAM, driven from the level above the
 nearest register leaf, so that no register leaf carries the wire to an SRAM edge (run 011).
