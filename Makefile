@@ -100,6 +100,12 @@ ECO_DIR = $(PROJECT_DIR)/build/eco
 ECO_START = $(STAGE_DIR)/5_3_fillcell
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
+# The hold pass runs only for endpoints that the fast corner alone reads
+# below this (ps), sign-off's own limit. Its routed round passes over the
+# whole die, and in run 026 it did not converge: the router lost the access
+# points of three scan pins in turn and its spacing violations grew with each
+# restart. The swaps pass keeps ECO_HOLD_MARGIN.
+ECO_HOLD_PASS_MARGIN ?= 0
 # Once a pin is over the slew limit on the extracted wires, every net with
 # pins over the limit less this many percent gets buffers.
 ECO_SLEW_MARGIN ?= 10
@@ -114,7 +120,7 @@ eco: $(STAGE_DIR)/5_4_eco.odb
 
 # The swaps pass runs with both corners loaded; each corner is then read
 # alone, as sign-off reads it (flow/eco_check.tcl). Only if the fast corner
-# alone still reads hold below the hold margin does the hold pass run, with
+# alone still reads hold below ECO_HOLD_PASS_MARGIN does the hold pass run, with
 # hold cells on those endpoints and a routed round. The readings of the
 # result go into build/eco/*_final.txt and the stage's logs, and the wires
 # that the round changed into build/eco/round_changes.txt.
@@ -140,7 +146,7 @@ eco-passes:
 		ECO_START_ODB=$(ECO_START).odb ECO_RESULT_ODB=$(STAGE_DIR)/5_4_eco_ports.odb
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_swaps ECO_PASS=swaps \
 		ECO_START_ODB=$(STAGE_DIR)/5_4_eco_ports.odb ECO_RESULT_ODB=$(STAGE_DIR)/5_4_eco_swaps.odb
-	$(ECO_CHECK) CORNERS=fast RUN_LOG_NAME_STEM=5_4_eco_check_fast_swaps ECO_CHECK_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(ECO_CHECK) CORNERS=fast RUN_LOG_NAME_STEM=5_4_eco_check_fast_swaps ECO_CHECK_MARGIN=$(ECO_HOLD_PASS_MARGIN) \
 		ECO_CHECK_ODB=$(STAGE_DIR)/5_4_eco_swaps.odb ECO_CHECK_OUT=$(ECO_DIR)/hold_fast_swaps.txt
 	if grep -qv '^#\|^worst ' $(ECO_DIR)/hold_fast_swaps.txt; then \
 		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_hold ECO_PASS=hold ECO_HOLD_ENDS=$(ECO_DIR)/hold_fast_swaps.txt \
