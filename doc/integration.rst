@@ -4,11 +4,11 @@ Moorhen-RDU integration notes
 Moorhen-RDU is a flat hard macro of 152.187 um by 211.462 um (32,182 um2) on ASAP7, one slice of the
 chip's 32, built for 900 MHz on ``clk``. These notes say what the level above must provide and what
 it can rely on. Ports and registers are specified in ``doc/interface.rst``, the schedule and budgets
-in ``doc/plan.rst``. Figures name the run that gave them. Run 024 (``runs/024_release_1_2.rst``,
-SIGNOFF PASS) built the layout of release 1.2 from a clean checkout, and these notes cite it. Releases
-1.1 (commit ca4bd74, run 022) and 1.0 (commit 5bc9691, run 021) had the same pins, outline, views and
-constraints. Release 1.2 holds this outline and every pin (``flow/pins.tcl``) and reads the same ID
-word, 0x52440103. Its version field (bits 15:8) can be changed by a metal-only change, and its spare
+in ``doc/plan.rst``. Figures name the run that gave them. Run 026 (``runs/026_busy_release.rst``,
+SIGNOFF PASS) built the layout of release 1.3 from a clean checkout, and these notes cite it. Releases
+1.2 (commit 4b85096, run 024), 1.1 (commit ca4bd74, run 022) and 1.0 (commit 5bc9691, run 021) had the
+same pins, outline, views and constraints. Release 1.3 holds this outline and every pin
+(``flow/pins.tcl``) and reads the same ID word, 0x52440103. Its version field (bits 15:8) can be changed by a metal-only change, and its spare
 cells are listed in ``doc/plan.rst`` (ECO readiness).
 
 Views
@@ -49,9 +49,9 @@ Clocks
   clear request is high.
 - The block's own insertion delay from the pin to its registers is part of its port budgets. The chip
   tree must deliver the pin edge of every slice at the same time within the chip's own skew budget.
-  In run 024 the mean arrival at the port registers of ``clk`` is 432.1 ps at SS, 319.1 ps at TT and
-  254.9 ps at FF, with every port register within 48.9 ps of it at SS; the channel registers see 414.9
-  to 510.9 ps at SS, and ``reg_clk``'s registers 118.5 to 129.2 ps (sign-off's clocks check and
+  In run 026 the mean arrival at the port registers of ``clk`` is 415.5 ps at SS, 307.4 ps at TT and
+  246.0 ps at FF, with every port register within 47.5 ps of it at SS. The channel registers see 410.5
+  to 506.2 ps at SS, and ``reg_clk``'s registers 118.9 to 128.7 ps (sign-off's clocks check and
   ``scripts/physical_report.py``).
 
 Resets
@@ -91,7 +91,7 @@ Scan
 ----
 
 The block has 17 scan chains, 16 on ``clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one on
-``reg_clk`` (``scan_in[16]`` to ``scan_out[16]``). In run 024 the ``clk`` chains hold 1,200 flops each
+``reg_clk`` (``scan_in[16]`` to ``scan_out[16]``). In run 026 the ``clk`` chains hold 1,200 flops each
 but one of 1,199, and the ``reg_clk`` chain 33: 19,232 flops, and 42,240 bits shifted through without
 an error in the flush simulation of the final netlist (``scripts/scan_flush.py``). The 88 spare flops
 are on no chain. A chain passes through several clock-gate groups, gated and free-running, and shift
@@ -121,9 +121,10 @@ north        none
 ============ ======================================================================================
 
 Signal pins are on M4 (west and east edges) and M5 (south edge). Signals use M2 to M7 inside the
-block, which is covered by obstructions up to M7. M8 and M9 carry power only. Releases 1.1 and 1.2
-moved no pin: 1.1's 458 pin shapes equal 1.0's (run 022), and 1.2's equal 1.1's (run 024), compared on
-the final databases.
+block, which is covered by obstructions up to M7. M8 and M9 carry power only. Releases 1.1 to 1.3
+moved no pin: 1.1's 458 pin shapes equal 1.0's (run 022) and 1.2's equal 1.1's (run 024), compared on
+the final databases, and 1.3's 444 signal pins equal ``flow/pins.tcl``, which was written from 1.1's
+(run 026).
 
 Power
 -----
@@ -132,7 +133,7 @@ The supply pins are the block's M9 straps (VDD and VSS, 1.6 um wide on a 21.6 um
 grid must land. Below them lie M8 straps on the same pitch, M7 links under the M9 straps, M5 and M6
 straps at 5.4 um and M1/M2 followpins. Each SRAM has M5 straps over its M4 supply rails.
 
-The static IR drop of the block alone, from its M9 pins, is 1.87% on VDD and 1.83% on VSS in run 024
+The static IR drop of the block alone, from its M9 pins, is 1.86% on VDD and 1.82% on VSS in run 026
 (sign-off's ir check at the workload's power, with the SRAMs at 1.5 mW each, so an estimate). The
 requirement of 3% per rail covers the whole path from the chip's bumps to the cells, so the chip grid
 must keep its own drop to the block's M9 pins within 3% minus the block's figure, about 1.1%.

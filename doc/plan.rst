@@ -337,9 +337,11 @@ Timing closure
   The result is then read at each corner alone (``flow/eco_check.tcl``), as sign-off reads it: with
   both corners loaded, the port budgets count from a register near the mean arrival at both corners,
   and in run 018 that read a scan input's hold at +0.30 ps where sign-off read -0.03 ps (run 020).
-  Endpoints that the fast corner alone still reads under the 5 ps margin get hold cells, placed and
-  routed in a second pass. The round's detailed route keeps every net that still has its wires and
-  routes only the edited ones, but its first iteration passes over every tile of the die (run 022).
+  Endpoints that the fast corner alone still reads below 0 ps get hold cells, placed and routed in a
+  second pass. The round's detailed route keeps every net that still has its wires and routes only
+  the edited ones, but its first iteration passes over every tile of the die (run 022). The pass is
+  held to sign-off's limit rather than the 5 ps margin because its round for two hold cells did not
+  converge in run 026.
 - Data slew is held under the 320 ps limit in three places. The flow's ``repair_design`` works to the
   limit less 20% (``SLEW_MARGIN``), since in run 015 the placement estimate read the worst routed nets
   16 to 20% under their extracted slew. The flow's constraints (``constraints/flow.sdc``, not the

@@ -1,6 +1,53 @@
 Moorhen-RDU releases
 ====================
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 3a3e1ff (run 026, ``runs/026_busy_release.rst``). Its layout was built by ``make
+signoff`` on a clean clone of commit dbe936f with an empty build folder. The ECO stage's hold pass
+stopped in its routed round, which ended that ``make signoff``. With the pass kept for endpoints below
+0 ps at FF (commit 8825da3), ``make eco-passes``, ``make final`` and ``make signoff-checks`` ran on in
+the same clone from the same routed database, and sign-off ended **SIGNOFF PASS** (28 checks passed;
+lock, frozen, antenna, rebuilt, levels and record not applicable) with the own scripts and the views'
+checks passing in the same target. Its figures are the record in ``runs/signoff.csv``, and ``signoff
+run --release`` passed on that layout at commit 3a3e1ff. No input of the flow changed between
+dbe936f and 3a3e1ff but the hold pass's margin in the Makefile.
+
+What changed from 1.2:
+
+- BUSY: each channel's gate-enable register resets to 0 and drives the BUSY synchronizer on
+  ``reg_clk`` directly (commit 5d2093e). In 1.2, busy was that register ANDed with the synchronized
+  core reset, which put a one-cycle pulse on busy at every core reset release, and about one release
+  in nine showed every channel busy in a BUSY read. The channel gate stays open through the core
+  reset by the reset term of its enable. This is the release's one RTL change.
+- Sign-off configuration: the busy crossing is a plain synchronizer entry, and the reset entry that
+  accepted the logic ahead of it is removed.
+- Testbench: the ``reg_reset`` run reads BUSY back to back across core reset releases at 200 phases
+  over two ``reg_clk`` periods and across both resets released close together. It fails on 1.2's RTL.
+- ECO stage: the hold pass runs only for endpoints below 0 ps at FF (above).
+- The metal-only change on 1.2 runs at commit 2a1af6e and is not part of this build (below).
+
+============================================ ====================== ======================
+Figure                                       1.3 (run 026)          1.2 (run 024)
+============================================ ====================== ======================
+setup at SS, func                            +26.3 ps               +11.8 ps
+hold at FF, TT, SS                           +4.7, +5.1, +6.3 ps    +5.1, +12.8, +11.0 ps
+clock slew at TT, worst pin                  58.4 ps                46.0 ps
+port registers against the mean, SS          47.5 ps (limit 55.6)   48.9 ps (limit 55.6)
+power, sign-off's workload at TT             53.30 mW               53.46 mW
+static IR drop, worse rail                   1.86%                  1.87%
+idle power ratio                             2.87%                  2.85%
+cells at synthesis, placed                   102,828, 107,349       102,831, 107,666
+SLVT share                                   0.66%                  0.52%
+utilization after routing                    57.42%                 57.55%
+adder loop setup at SS, worst channel        +240.8 ps              +237.0 ps
+route, violations per iteration              35,012, 5,280, 4,224,  35,179, 5,725, 4,631,
+                                             123, 5, 0              171, 5, 0
+detailed route stage                         47 min 16 s, 39.3 GB   51 min 9 s, 39.9 GB
+sign-off part (``make signoff-checks``)      28 min 43 s            35 min 30 s
+============================================ ====================== ======================
+
 Release 1.2
 -----------
 
@@ -77,9 +124,13 @@ pass) answer both, and run 024 shows them.
 Metal-only change on 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A rehearsal on 1.2's final database, not a release (run 025, ``runs/025_metal_only_change.rst``). How
-to run it, after ``make signoff`` has built 1.2 in ``build/flow/``::
+A rehearsal on 1.2's final database, not a release (run 025, ``runs/025_metal_only_change.rst``). Its
+scripts, patch and configuration (``scripts/metal_eco.mk``, ``flow/metal_eco.tcl``,
+``eco/version_0x02.patch``, ``signoff/rdu_eco.toml``) stay in the tree but are not part of the build
+or of CI, since they were made for 1.2's RTL and layout. They run at commit 2a1af6e, after ``make
+signoff`` has built 1.2 in ``build/flow/``::
 
+    git checkout 2a1af6e
     make metal-eco           # patched copy, its synthesis, flow/metal_eco.tcl, routed round, GDS
     make metal-eco-signoff   # signoff run --record signoff/rdu_eco.toml, and the copy's own scripts
 

@@ -37,6 +37,9 @@ Run Purpose                  Stage        WNS ps   TNS ns    Hold ps  Overflow  
 024 1.2 sign-off, PASS       sign-off     +11.8    0.000     +5.1     0         0     16,133    fd5de19
 024 release 1.2, PASS        sign-off     +11.8    0.000     +5.1     0         0     16,133    4b85096
 025 metal-only change, PASS  sign-off     +3.8     0.000     +5.4     n/a       0     16,133    4b85096
+026 1.3 ECO hold round stops ECO          +26.3    0.000     +4.7     n/a       n/a   n/a       dbe936f
+026 1.3 sign-off, PASS       sign-off     +26.3    0.000     +4.7     0         0     16,092    8825da3
+026 release 1.3, PASS        sign-off     +26.3    0.000     +4.7     0         0     16,092    3a3e1ff
 === ======================== ============ ======== ========= ======== ========= ===== ========= =======
 
 Records: ``001_channel_count.rst``, ``002_mutants.rst`` (bench only), ``003_place_four_channels.rst``,
@@ -54,6 +57,9 @@ leaf buffers moved; the first ``make signoff`` of release 1.2 from a clean clone
 registers' arrival), ``024_release_1_2.rst`` (release 1.2: ``make signoff`` from a clean clone of
 a19c40d, which failed only on a stale pending row, then ``make signoff-checks`` and ``signoff run
 --release`` on the same layout), ``025_metal_only_change.rst`` (the metal-only change on
-release 1.2's final database, signed off with ``signoff/rdu_eco.toml``; its round has no global-route overflow figure).
+release 1.2's final database, signed off with ``signoff/rdu_eco.toml``; its round has no global-route overflow figure),
+``026_busy_release.rst`` (BUSY at the core reset release: the failing test on 1.2's RTL, the RTL
+change, and the build of release 1.3, whose ECO hold round stopped before the ECO passes, finish and
+sign-off ran on in the same clone).
 (*) Hold with both corners loaded in the flow's session, not at FF alone; for 013 and 014, the ECO
 script's reading of sign-off's extraction, worst of SS and FF.
